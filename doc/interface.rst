@@ -1,0 +1,409 @@
+Interface specification
+=======================
+
+The fabric (``efpga_fabric``) is an embedded FPGA of eight reconfigurable
+logic tiles (``efpga_tile``) in a 2x4 array under one configuration
+controller. You load a configuration into a region's shadow plane as a
+stream of 128-bit frames, then swap it into the live plane through the
+register port while the other regions keep running. This document gives
+everything that is visible at the ports and registers of both levels. The
+internal structure is in :doc:`plan`.
+
+Parameters
+----------
+
+One parameter, the channel width ``W``, sets the size of a tile. It is a
+multiple of 8 from 48 to 80. The values below follow from it.
+
+============================  ==================================  ===========
+Name                          Value                               At ``W`` = 64
+============================  ==================================  ===========
+``XB``                        ceil(log2(``W`` + 8))               7
+``S1``                        floor(``W`` / 16)                   4
+Column length ``L``           136 + 32 ``XB`` + 3 ``W`` / 2 + 44  500
+Configuration bits            4 ``L``                             2,000
+``NSLOTS`` (frames per tile)  ceil(``L`` / 32)                    16
+Frames per fabric             8 ``NSLOTS``                        128
+============================  ==================================  ===========
+
+==========  ======  ======  ======  ======  ======
+``W``       48      56      64      72      80
+==========  ======  ======  ======  ======  ======
+``XB``      6       6       7       7       7
+``L``       444     456     500     512     524
+bits        1,776   1,824   2,000   2,048   2,096
+``NSLOTS``  14      15      16      16      17
+==========  ======  ======  ======  ======  ======
+
+Clocks and resets
+-----------------
+
+===============  ======================  ===============  ============
+Port             Func period             Shift period     Reset
+===============  ======================  ===============  ============
+``fabric_clk``   1.16257 ns (860.16 MHz)  10 ns           ``fabric_rst_n``
+``cfg_clk``      2.0 ns (500 MHz)         10 ns           ``cfg_rst_n``
+===============  ======================  ===============  ============
+
+The two clocks are asynchronous to each other. Each reset is active low and
+may be asserted and released at any time, without regard to its clock.
+Inside the fabric each reset is asserted on an edge of its own clock within
+two cycles, and its release is held for at least 16 cycles of its own
+clock after the port rises. A reset of one domain alone is described under
+`Resets`_.
+
+Fabric ports
+------------
+
+All ports sample and launch on the rising edge of their clock.
+
+================  ===  =====  ==============  ==========================================
+Port              Dir  Width  Clock           Function
+================  ===  =====  ==============  ==========================================
+``fabric_clk``    in   1                      fabric clock
+``cfg_clk``       in   1                      configuration clock
+``fabric_rst_n``  in   1      async           fabric reset, active low
+``cfg_rst_n``     in   1      async           configuration reset, active low
+``s_axis_tvalid`` in   1      ``cfg_clk``     frame valid
+``s_axis_tready`` out  1      ``cfg_clk``     frame ready
+``s_axis_tdata``  in   128    ``cfg_clk``     frame payload
+``s_axis_tdest``  in   8      ``cfg_clk``     region ``[7:5]`` and slot ``[4:0]``
+``s_axis_tuser``  in   32     ``cfg_clk``     CRC-32 of the frame
+``reg_req``       in   1      ``cfg_clk``     register request
+``reg_we``        in   1      ``cfg_clk``     write when 1, read when 0
+``reg_addr``      in   8      ``cfg_clk``     byte address
+``reg_wdata``     in   32     ``cfg_clk``     write data
+``reg_ack``       out  1      ``cfg_clk``     register acknowledge
+``reg_err``       out  1      ``cfg_clk``     error, valid while ``reg_ack`` is 1
+``reg_rdata``     out  32     ``cfg_clk``     read data, valid while ``reg_ack`` is 1
+``user_in``       in   96     ``fabric_clk``  user inputs to the boundary links
+``user_out``      out  96     ``fabric_clk``  user outputs from the boundary links
+``scan_en``       in   1      both            scan shift enable
+``test_mode``     in   1      both            test mode
+``scan_in``       in   16     both            scan chain inputs
+``scan_out``      out  16     both            scan chain outputs, 0 unless ``test_mode``
+================  ===  =====  ==============  ==========================================
+
+In functional operation ``scan_en`` and ``test_mode`` must be 0.
+``reg_rdata`` and ``reg_err`` are 0 while ``reg_ack`` is 0.
+
+Tile ports
+----------
+
+The tile is hardened once and placed eight times. Its resets arrive already
+synchronised by the top, and act on the next edge of their own clock.
+
+================  ===  =====  ==============  ==========================================
+Port              Dir  Width  Clock           Function
+================  ===  =====  ==============  ==========================================
+``fabric_clk``    in   1                      fabric clock
+``cfg_clk``       in   1                      configuration clock
+``fabric_rst_n``  in   1      ``fabric_clk``  synchronous fabric reset, active low
+``cfg_rst_n``     in   1      ``cfg_clk``     synchronous configuration reset, active low
+``frame_valid``   in   1      ``cfg_clk``     frame for this tile
+``frame_index``   in   5      ``cfg_clk``     frame slot
+``frame_data``    in   128    ``cfg_clk``     frame payload
+``iso_clamp``     in   1      ``fabric_clk``  clamp strobe
+``swap_load``     in   1      ``fabric_clk``  live-plane load strobe
+``flop_init``     in   1      ``fabric_clk``  LUT flop initialisation strobe
+``region_id``     out  16     ``fabric_clk``  region identifier of the live plane (static)
+``link_in_n``     in   8      ``fabric_clk``  north incoming links
+``link_out_n``    out  8      ``fabric_clk``  north outgoing links
+``link_in_e``     in   8      ``fabric_clk``  east incoming links
+``link_out_e``    out  8      ``fabric_clk``  east outgoing links
+``link_in_s``     in   8      ``fabric_clk``  south incoming links
+``link_out_s``    out  8      ``fabric_clk``  south outgoing links
+``link_in_w``     in   8      ``fabric_clk``  west incoming links
+``link_out_w``    out  8      ``fabric_clk``  west outgoing links
+``scan_en``       in   1      both            scan shift enable
+``test_mode``     in   1      both            test mode
+``scan_in``       in   8      both            scan chains 0 to 3 on ``fabric_clk``, 4 to 7 on ``cfg_clk``
+``scan_out``      out  8      both            scan chain outputs
+================  ===  =====  ==============  ==========================================
+
+Every ``link_in`` bit is registered inside the tile. Every ``link_out`` bit
+is combinational from a register of the tile, through the switch network, a
+link select and an isolation gate, so a link between two tiles is one
+fabric cycle from register to register.
+
+Frame stream
+------------
+
+A frame is one beat of the AXI4-Stream port. It is accepted on a rising
+edge of ``cfg_clk`` where ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
+``s_axis_tdata``, ``s_axis_tdest`` and ``s_axis_tuser`` must be stable while
+``s_axis_tvalid`` is 1 and ``s_axis_tready`` is 0, as AXI4-Stream requires.
+
+==================  ===========  =====================================
+Field               Bits         Meaning
+==================  ===========  =====================================
+region              tdest[7:5]   region 0 to 7
+slot                tdest[4:0]   frame slot, 0 to ``NSLOTS`` - 1
+payload             tdata[127:0] frame bits 127 to 0
+check               tuser[31:0]  CRC-32 of tdest and tdata
+==================  ===========  =====================================
+
+``s_axis_tready`` is 1 except in these cases:
+
+* while the configuration domain is in reset (it falls at once when
+  ``cfg_rst_n`` falls);
+* from the edge after a swap write is sampled until the edge on which
+  ``reg_ack`` rises for it.
+
+An accepted frame is checked and then written to the shadow plane of its
+region on the third ``cfg_clk`` edge after the edge that accepted it. A
+frame is dropped, and written nowhere, in these cases:
+
+===========================  =======================  =================
+Case                         Counter                  Drop flags
+===========================  =======================  =================
+CRC mismatch                 ``CRC_ERRORS`` + 1       all eight set
+CRC good, slot >= NSLOTS     ``ADDR_ERRORS`` + 1      all eight set
+===========================  =======================  =================
+
+A frame that passes both checks increments ``FRAMES``. The port accepts one
+frame per ``cfg_clk`` cycle, so you can load one region in ``NSLOTS``
+cycles and the whole fabric in 8 ``NSLOTS`` cycles.
+
+CRC-32
+~~~~~~
+
+The check is the CRC-32 of IEEE 802.3 (as in Ethernet and zlib): the
+reflected polynomial 0xEDB88320, an initial value of 0xFFFFFFFF and a final
+inversion. It runs over 17 bytes, ``s_axis_tdest`` first and then
+``s_axis_tdata`` from its least significant byte (``tdata[7:0]``) to its most
+significant byte (``tdata[127:120]``). Each byte enters least significant bit
+first. ``s_axis_tuser`` carries the result with bit 0 of the CRC register in
+``tuser[0]``, which is the integer that zlib's ``crc32`` returns.
+
+Worked example: with ``tdest`` = 0x25 and
+``tdata`` = 0x00112233445566778899AABBCCDDEEFF, the bytes in order are
+``25 FF EE DD CC BB AA 99 88 77 66 55 44 33 22 11 00`` and
+``tuser`` must be 0xA8569C4A. The standard check value of the ASCII string
+"123456789" is 0xCBF43926.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``cfg_clk``.
+
+1. You set ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raise ``reg_req``.
+   They must stay stable until ``reg_ack`` rises.
+2. The port performs the access and raises ``reg_ack``, with ``reg_err`` and
+   ``reg_rdata`` valid for as long as ``reg_ack`` is 1.
+3. You lower ``reg_req``. It must stay high until you have sampled
+   ``reg_ack`` high.
+4. The port lowers ``reg_ack`` on the first edge that samples ``reg_req``
+   low. You must not raise ``reg_req`` again until you have sampled
+   ``reg_ack`` low.
+
+An access starts on the edge that samples ``reg_req`` high while ``reg_ack``
+is low. A read or a plain write raises ``reg_ack`` on that same edge. A
+region identifier read can take longer (see `Region identifiers`_), and a
+swap write completes as described under `Swap`_.
+
+A ``reg_req`` that is already high on the last edge of a configuration
+reset is not a new access. The port completes it once, with ``reg_err`` = 1
+and no effect, and then follows the handshake as usual. A request that
+rises after the reset has ended is a normal access.
+
+Registers
+~~~~~~~~~
+
+Addresses are byte addresses of 32-bit registers. An address that is not
+in the table, or not a multiple of 4, completes with ``reg_err`` = 1, read
+data 0 and no effect. A write to a read-only register does the same.
+
+=======  ==============  ======  =============================================
+Address  Name            Access  Contents
+=======  ==============  ======  =============================================
+0x00     ``PARAMS``      RO      ``[7:0]`` ``W``, ``[12:8]`` ``NSLOTS``, rest 0
+0x04     ``STATUS``      RO      ``[0]`` fabric domain in reset, ``[1]`` swap
+                                 handshake not yet closed, ``[15:8]`` drop
+                                 flags, rest 0
+0x08     ``SWAP``        WO      write ``[7:0]`` region mask: start a swap;
+                                 reads return 0
+0x0C     ``DROP``        RW1C    ``[7:0]`` drop flags; write 1 to clear a flag
+0x10     ``CRC_ERRORS``  RC      frames dropped for a CRC mismatch; any write
+                                 clears
+0x14     ``ADDR_ERRORS`` RC      frames dropped for a slot out of range; any
+                                 write clears
+0x18     ``FRAMES``      RC      frames written to a shadow plane; any write
+                                 clears
+0x20     ``REGION_ID0``  RO      ``[15:0]`` region 0 identifier
+0x24 to  ``REGION_ID1``  RO      regions 1 to 7, at 0x20 + 4 r
+0x3C     to ``7``
+=======  ==============  ======  =============================================
+
+``SWAP`` is write-only, so a read of it is a normal read that returns 0.
+``STATUS[1]`` is 1 while the internal swap request or its synchronised
+acknowledge is high.
+
+The three counters are 32 bits wide, reset to 0 by the configuration reset,
+and saturate at 0xFFFFFFFF. The drop flags reset to 0.
+
+Simultaneous events
+~~~~~~~~~~~~~~~~~~~
+
+========================================  ======================================
+Events on one ``cfg_clk`` edge            Outcome
+========================================  ======================================
+Counter read and increment                The read returns the value before
+                                          the increment.
+Counter clear and increment               The counter ends at 1.
+Drop flag clear and a new drop            All eight flags end set.
+Swap write sampled and a frame accepted   The frame is accepted, drains and is
+                                          written before the swap request rises.
+Frame ``valid`` and reset assertion       A frame already accepted is either
+                                          written whole or not at all, never in
+                                          part (see `Resets`_).
+========================================  ======================================
+
+Swap
+----
+
+A write of a region mask to ``SWAP`` swaps the shadow plane of every region
+in the mask into its live plane. The write is sampled on edge X.
+
+1. From the edge after X, ``s_axis_tready`` is 0. Frames accepted up to and
+   including edge X are written to their shadow planes by edge X + 3.
+2. On edge X + 3, or the first later edge on which the acknowledge of an
+   earlier swap has been seen low, the port checks the swap. If the fabric
+   domain is in reset, or the drop flag of any region in the mask is set,
+   ``reg_ack`` rises on that edge with ``reg_err`` = 1, no region is
+   touched, and ``s_axis_tready`` returns to 1.
+3. Otherwise the internal swap request rises on that edge. Every region in
+   the mask is clamped on one fabric edge and released three fabric edges
+   later, all together, as described under `Clamp and release`_.
+4. ``reg_ack`` rises, with ``reg_err`` = 0, once the fabric domain has
+   acknowledged the release. ``s_axis_tready`` returns to 1 on that edge.
+
+A mask of 0 runs the handshake and changes no region. No shadow plane is
+written from the rise of the internal request until ``reg_ack`` rises.
+
+If the fabric domain enters reset while a swap is pending, ``reg_ack``
+rises with ``reg_err`` = 1. The regions of the mask may or may not have
+swapped, and the fabric reset clamps every region to 0 in any case.
+
+Timing
+~~~~~~
+
+The swap time is counted from the ``cfg_clk`` edge that samples ``reg_req``
+high for the write to the first ``cfg_clk`` edge at which your logic
+samples ``reg_ack`` high. It is at most 24 fabric clock periods
+(27.9 ns) at any phase of the two clocks.
+
+Clamp and release
+~~~~~~~~~~~~~~~~~
+
+Fabric edges F1 to F4 are consecutive:
+
+======  ================================================================
+Edge    At the outgoing links of every region in the mask
+======  ================================================================
+F1      Every ``link_out`` shows its clamp value from the new configuration.
+F2      Still clamped.
+F3      Still clamped. The live plane takes the new configuration.
+F4      The LUT flops take their initial values and the links are released.
+======  ================================================================
+
+The links are therefore clamped for exactly three fabric cycles. After F4
+each region runs its new configuration from the initial values of its LUT
+flops. A region that is already clamped at F1 (after a fabric reset) keeps
+its clamp values of 0 through F4.
+
+At the fabric ports, ``user_out`` shows a region's links one fabric edge
+later than the links themselves, because the user outputs are registered at
+the top (see `User I/O`_).
+
+Region identifiers
+~~~~~~~~~~~~~~~~~~
+
+Each region's configuration holds a 16-bit identifier. A copy of each, on
+``cfg_clk``, is reloaded from the live plane on every edge on which no swap
+is pending, the configuration domain is not in reset, and the swap
+acknowledge is seen low. A read of ``REGION_ID`` r waits until the copy has
+been reloaded at least once under those conditions, so a read always
+returns the identifier of the last completed swap, including a read that
+starts right after ``reg_ack`` of a swap.
+
+Before a region's first swap its identifier is unknown, since the live
+plane is not reset.
+
+User I/O
+--------
+
+``user_in`` and ``user_out`` are registered at the top on ``fabric_clk`` and
+connect to the links at the fabric's boundary. Regions are numbered
+r = 4 row + column, row 0 on the north side.
+
+==============  ===========================================  ===================
+Bits            Link                                         Regions
+==============  ===========================================  ===================
+8c + i          north link i of region c                     0 to 3
+32 + 8c + i     north link i of region 4 + c (outer edge)    4 to 7
+64 + 8r + i     west link i of region 4 r, r = 0 or 1        0, 4
+80 + 8r + i     east link i of region 4 r + 3, r = 0 or 1    3, 7
+==============  ===========================================  ===================
+
+Here c is 0 to 3 and i is 0 to 7. ``user_in`` bit b is sampled on a fabric
+edge and reaches the link's input register inside the tile on the next
+edge. ``user_out`` bit b is the link's value sampled on a fabric edge. Both
+registers are reset to 0 by the fabric reset.
+
+Links between regions
+~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ==========================
+Outgoing                               Incoming
+=====================================  ==========================
+``link_out_e[i]`` of region r          ``link_in_w[i]`` of region r + 1, same row
+``link_out_w[i]`` of region r + 1      ``link_in_e[i]`` of region r
+``link_out_s[i]`` of region c          ``link_in_s[i]`` of region c + 4
+``link_out_s[i]`` of region c + 4      ``link_in_s[i]`` of region c
+=====================================  ==========================
+
+Resets
+------
+
+Configuration reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_axis_tready`` and ``reg_ack`` fall within the same ``cfg_clk`` cycle as
+``cfg_rst_n`` falls, without waiting for an edge, so no transfer completes
+while the reset is asserted. Two edges later the ingest, the CRC check and
+the frame spine are emptied, and the register port, the counters, the drop
+flags and the request side of the swap handshake are reset, all on one
+edge. A frame already accepted is therefore either written to its shadow
+plane whole, or discarded whole.
+
+Shadow and live planes keep their contents, and the fabric keeps running.
+A swap sequence that the fabric has already started completes, and its
+acknowledge is discarded. The swap mask is not reset, so it stays static
+while the fabric side may still read it. The region identifier copies hold
+their values until the swap acknowledge is seen low after the reset.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+The swap controller's fabric side, the sequencers, the tiles' clamp and
+swap registers, the clamp values and the user I/O registers are reset.
+Every region is clamped with clamp values of 0 until its next swap, so
+``user_out`` reads 0 for every bit. The live planes and LUT flops keep
+their contents. A swap write during a fabric reset, or one pending when it
+starts, completes with ``reg_err`` = 1. After the reset the fabric side
+starts a sequence only for a request that it has first seen low.
+
+The configuration domain sees the fabric reset through a synchroniser on
+the fabric's internal reset, which lasts at least 16 fabric cycles.
+``STATUS[0]`` shows it.
+
+Test
+----
+
+``test_mode`` = 1 bypasses both reset synchronisers, opens every clock
+gate and enables ``scan_out``. With ``scan_en`` = 1 as well, each of the 16
+chains shifts one bit per edge of its clock. Chains 0 to 7 are on
+``fabric_clk`` and chains 8 to 15 on ``cfg_clk``. Each chain inverts,
+because the scan flops have only an inverted output, so the length and
+inversion of each chain are given in the scan report of each build.
