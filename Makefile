@@ -1,0 +1,145 @@
+# Lithophone-EFPGA build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export QT_QPA_PLATFORM := offscreen
+
+# Tile sources and build folders
+TILE_RTL := rtl/efpga_pkg.sv rtl/efpga_clock_gate.sv rtl/efpga_lut.sv rtl/efpga_crossbar.sv \
+  rtl/efpga_cluster.sv rtl/efpga_switch_network.sv rtl/efpga_link_select.sv \
+  rtl/efpga_config_plane.sv rtl/efpga_tile.sv
+TILE_SDC := constraints/tile_func.sdc
+TILE := build/tile
+TILE_STAMPS := $(TILE)/stamps
+TILE_RESULTS := $(TILE)/results/asap7/efpga_tile/base
+
+# Slow-corner libraries, LVT and SLVT
+TILE_LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+comma := ,
+TILE_LIBERTY_LIST := $(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(TILE_LIBERTY))))
+
+# Cells that layout may not use: the platform's list, less the scan flops
+# that it swaps in, with the flops and latches that have no scan twin
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# The stock flow on the tile
+TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk \
+  $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+# A stage runs again only when the content of its inputs, or its settings,
+# change: its stamp holds their hash and is rewritten only when that differs
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: all tile synth-tile floorplan-tile place-tile detail-place-tile eqcheck-tile \
+  check-floorplan-tile test-check-floorplan picture-tile early-signoff-tile clean-tile FORCE
+all: tile
+tile: detail-place-tile check-floorplan-tile picture-tile
+
+# Synthesis
+synth-tile: $(TILE)/synth/efpga_tile.v
+
+$(TILE_STAMPS)/synth: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(GATESYN_VERSION) $(SYNTH_CMD) $(SYNTH_THREADS))
+
+$(TILE)/synth/efpga_tile.v: $(TILE_STAMPS)/synth
+	rm -rf $(TILE)/synth
+	mkdir -p $(TILE)/synth $(TILE)/logs
+	$(SYNTH_CMD) efpga_tile $(TILE)/synth $(TILE_SDC) $(SYNTH_THREADS) $(TILE_RTL) 2>&1 | tee $(TILE)/logs/synth.log
+	scripts/report_cells.sh $@ | tee $(TILE)/synth/summary.txt
+
+# Floorplan: outline, scan flops, taps, grid and pins
+floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
+
+$(TILE_STAMPS)/floorplan: $(TILE)/synth/efpga_tile.v $(TILE_SDC) flow/tile/config.mk flow/tile/floorplan.tcl \
+  flow/scan/swap.tcl flow/tile/pdn.tcl flow/tile/pins.tcl FORCE
+	$(call stamp,$(LAYPNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
+
+$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc &: $(TILE_STAMPS)/floorplan
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE)/synth/efpga_tile.v $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_FLOW) do-1_synth do-floorplan
+
+# Global placement, where the chains are stitched: the stopping point in CI
+place-tile: $(TILE_RESULTS)/3_3_place_gp.odb
+
+$(TILE_STAMPS)/place: $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc flow/tile/config.mk \
+  flow/tile/guides.tcl flow/scan/stitch.tcl flow/scan/enable_tree.tcl flow/tile/report.tcl FORCE
+	$(call stamp,$(LAYPNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_STAMPS)/place
+	$(TILE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/report.tcl REPORT_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=report_place
+
+# Repair and detailed placement
+detail-place-tile: $(TILE_RESULTS)/3_place.odb
+
+$(TILE_STAMPS)/detail-place: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_RESULTS)/2_floorplan.sdc flow/tile/config.mk \
+  flow/tile/report.tcl FORCE
+	$(call stamp,$(LAYPNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/detail-place
+	$(TILE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/report.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=report_detail_place
+
+# Floorplan and scan targets held against the placed tile; CI checks the
+# global placement with TILE_STAGE=3_3_place_gp
+TILE_STAGE ?= 3_place
+
+check-floorplan-tile: $(TILE_RESULTS)/$(TILE_STAGE).odb
+	$(TILE_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_ODB=$< RUN_LOG_NAME_STEM=check_floorplan
+
+# The check must fail on a tile whose east and west links do not face each other
+test-check-floorplan: $(TILE_RESULTS)/$(TILE_STAGE).odb
+	scripts/expect_failure.sh 'FAIL  east and west links face each other link_out_e[3] and link_in_w[3]' \
+	  $(TILE_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_ODB=$< \
+	  CHECK_EDIT=tests/cases/tile_pins_crossed.tcl RUN_LOG_NAME_STEM=check_floorplan_bad
+
+# Layout picture
+picture-tile: $(TILE)/tile_placed.png
+
+$(TILE)/tile_placed.png: $(TILE_RESULTS)/3_place.odb flow/tile/picture.tcl
+	openroad -no_init -exit -no_splash flow/tile/picture.tcl 2>&1 | tail -n 3
+
+# Equivalence of the last placed netlist with the RTL, scan outputs aside
+eqcheck-tile: $(TILE)/eqcheck/$(TILE_STAGE)/report.json
+
+$(TILE_STAMPS)/eqcheck-$(TILE_STAGE): $(TILE_RESULTS)/$(TILE_STAGE).odb tools/eqcheck/tile.yaml \
+  scripts/drop_port.py $(TILE_RTL) FORCE
+	$(call stamp,$(EQCHECK_VERSION) $(GATESYN_VERSION) $(TILE_LIBERTY))
+
+# The checker refuses a path through a link, so it runs in the real folder
+$(TILE)/eqcheck/$(TILE_STAGE)/report.json: $(TILE_STAMPS)/eqcheck-$(TILE_STAGE)
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(REFERENCE_CMD) --top efpga_tile $(addprefix --lib ,$(TILE_LIBERTY)) --remove-port scan_out \
+	  -o $(@D)/in/ref.v --findings $(@D)/in/ref.found $(TILE_RTL)
+	scripts/drop_port.py scan_out $(TILE_RESULTS)/$(TILE_STAGE).v $(@D)/in/net.v
+	sed -e "s|@LIBERTY@|$(TILE_LIBERTY_LIST)|" \
+	  -e "s|@HINTS@|$$(realpath $(TILE)/synth/stages)|" tools/eqcheck/tile.yaml > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQCHECK_CMD) job.yaml
+
+# Early sign-off of the placed tile's constraints and taps
+early-signoff-tile: $(TILE_RESULTS)/$(TILE_STAGE).odb
+	signoff run signoff/tile.toml --early $(TILE_RESULTS)/$(TILE_STAGE).def
+
+clean-tile:
+	rm -rf $(TILE)
+
+# Top level, and the project's own checks
+include flow/fabric/fabric.mk
+include scripts/checks.mk

@@ -1,0 +1,42 @@
+# Tile layout settings
+# Paths count from the repository's root, where make runs.
+
+# Design
+export PLATFORM    = asap7
+export DESIGN_NAME = efpga_tile
+export WORK_HOME   = build/tile
+
+# Synthesis runs before the flow, which takes its netlist. The scan swap
+# reads the constraints again under a name of its own, as the flow drops
+# SDC_FILE after synthesis.
+export SYNTH_NETLIST_FILES = build/tile/synth/efpga_tile.v
+export SDC_FILE            = constraints/tile_func.sdc
+export FUNC_SDC_FILE       = constraints/tile_func.sdc
+export ASAP7_USE_VT        = LVT SLVT
+export CORNER              = WC
+
+# Corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Runs
+export NUM_CORES = 8
+export OR_SEED   = 1
+
+# Floorplan
+export PRE_FLOORPLAN_TCL  = flow/tile/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan/swap.tcl
+export PDN_TCL            = flow/tile/pdn.tcl
+export POST_PDN_TCL       = flow/tile/pins.tcl
+
+# Signals route on M2 to M6 over the cells' own M1; the top routes above M6
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+
+# Placement, at a density a little above the cells' 56%, so that repair and
+# the clock tree still find room beside them
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = flow/tile/guides.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan/stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = flow/scan/enable_tree.tcl
+export PLACE_DENSITY                 = 0.62
