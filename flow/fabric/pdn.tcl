@@ -1,0 +1,49 @@
+# Fabric power grid
+
+source $::env(FABRIC_DIR)/geometry.tcl
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the standard-cell grid up to M6
+define_pdn_grid -name fabric -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid fabric -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid fabric -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid fabric -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid fabric -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+
+# Lay M7 over the whole die
+#
+# One VDD and one VSS strap fall into every 5.4 um, so each channel and strip
+# between the tiles is reached by both supplies.
+add_pdn_stripe -grid fabric -layer M7 -width 0.544 -pitch 5.4 -offset 1.0
+
+# Lay M8 and M9 for the bumps
+#
+# M9 straps come in pairs every 10 um, VDD 2.5 um west of each bump column
+# and VSS 2.5 um east of it, so every 16 um pad covers two straps of its own
+# supply whichever net it carries.
+set strap_width 1.6
+set pair_pitch [fabric_dbu 10.0]
+set vdd_centre [expr { ($fabric(bump_x) - [fabric_dbu 2.5]) % $pair_pitch }]
+set m9_offset [fabric_um $vdd_centre]
+add_pdn_stripe -grid fabric -layer M8 -width $strap_width -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid fabric -layer M9 -width $strap_width -spacing 3.4 -pitch 10.0 -offset $m9_offset
+
+# Add the vias
+#
+# The cut pitches on V6 and V8 keep pdngen's via arrays within the kit's cut
+# spacing, which its default arrays break above M6.
+add_pdn_connect -grid fabric -layers {M1 M2}
+add_pdn_connect -grid fabric -layers {M2 M5}
+add_pdn_connect -grid fabric -layers {M5 M6}
+add_pdn_connect -grid fabric -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid fabric -layers {M7 M8}
+add_pdn_connect -grid fabric -layers {M8 M9} -cut_pitch 0.114
+
+# Join M7 to the tiles' M6 supply pins
+define_pdn_grid -name tile -macro -cells [list [$fabric(tile_master) getName]] \
+  -voltage_domains CORE -halo {1.0 1.0}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
