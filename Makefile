@@ -44,7 +44,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: all tile synth-tile floorplan-tile place-tile detail-place-tile eqcheck-tile \
+.PHONY: all tile synth-tile floorplan-tile place-tile detail-place-tile equiv-tile \
   check-floorplan-tile test-check-floorplan picture-tile early-signoff-tile clean-tile FORCE
 all: tile
 tile: detail-place-tile check-floorplan-tile picture-tile
@@ -53,7 +53,7 @@ tile: detail-place-tile check-floorplan-tile picture-tile
 synth-tile: $(TILE)/synth/efpga_tile.v
 
 $(TILE_STAMPS)/synth: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(GATESYN_VERSION) $(SYNTH_CMD) $(SYNTH_THREADS))
+	$(call stamp,$(SYNTH_VERSION) $(SYNTH_CMD) $(SYNTH_THREADS))
 
 $(TILE)/synth/efpga_tile.v: $(TILE_STAMPS)/synth
 	rm -rf $(TILE)/synth
@@ -66,7 +66,7 @@ floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
 
 $(TILE_STAMPS)/floorplan: $(TILE)/synth/efpga_tile.v $(TILE_SDC) flow/tile/config.mk flow/tile/floorplan.tcl \
   flow/scan/swap.tcl flow/tile/pdn.tcl flow/tile/pins.tcl FORCE
-	$(call stamp,$(LAYPNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
+	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
 
 $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc &: $(TILE_STAMPS)/floorplan
 	mkdir -p $(TILE_RESULTS)
@@ -79,7 +79,7 @@ place-tile: $(TILE_RESULTS)/3_3_place_gp.odb
 
 $(TILE_STAMPS)/place: $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc flow/tile/config.mk \
   flow/tile/guides.tcl flow/scan/stitch.tcl flow/scan/enable_tree.tcl flow/tile/report.tcl FORCE
-	$(call stamp,$(LAYPNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
+	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_STAMPS)/place
 	$(TILE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -90,7 +90,7 @@ detail-place-tile: $(TILE_RESULTS)/3_place.odb
 
 $(TILE_STAMPS)/detail-place: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_RESULTS)/2_floorplan.sdc flow/tile/config.mk \
   flow/tile/report.tcl FORCE
-	$(call stamp,$(LAYPNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
+	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/detail-place
 	$(TILE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -116,22 +116,22 @@ $(TILE)/tile_placed.png: $(TILE_RESULTS)/3_place.odb flow/tile/picture.tcl
 	openroad -no_init -exit -no_splash flow/tile/picture.tcl 2>&1 | tail -n 3
 
 # Equivalence of the last placed netlist with the RTL, scan outputs aside
-eqcheck-tile: $(TILE)/eqcheck/$(TILE_STAGE)/report.json
+equiv-tile: $(TILE)/equiv/$(TILE_STAGE)/report.json
 
-$(TILE_STAMPS)/eqcheck-$(TILE_STAGE): $(TILE_RESULTS)/$(TILE_STAGE).odb tools/eqcheck/tile.yaml \
+$(TILE_STAMPS)/equiv-$(TILE_STAGE): $(TILE_RESULTS)/$(TILE_STAGE).odb tools/equiv_tile.yaml \
   scripts/drop_port.py $(TILE_RTL) FORCE
-	$(call stamp,$(EQCHECK_VERSION) $(GATESYN_VERSION) $(TILE_LIBERTY))
+	$(call stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(TILE_LIBERTY))
 
 # The checker refuses a path through a link, so it runs in the real folder
-$(TILE)/eqcheck/$(TILE_STAGE)/report.json: $(TILE_STAMPS)/eqcheck-$(TILE_STAGE)
+$(TILE)/equiv/$(TILE_STAGE)/report.json: $(TILE_STAMPS)/equiv-$(TILE_STAGE)
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	$(REFERENCE_CMD) --top efpga_tile $(addprefix --lib ,$(TILE_LIBERTY)) --remove-port scan_out \
 	  -o $(@D)/in/ref.v --findings $(@D)/in/ref.found $(TILE_RTL)
 	scripts/drop_port.py scan_out $(TILE_RESULTS)/$(TILE_STAGE).v $(@D)/in/net.v
 	sed -e "s|@LIBERTY@|$(TILE_LIBERTY_LIST)|" \
-	  -e "s|@HINTS@|$$(realpath $(TILE)/synth/stages)|" tools/eqcheck/tile.yaml > $(@D)/job.yaml
-	cd $$(realpath $(@D)) && $(EQCHECK_CMD) job.yaml
+	  -e "s|@HINTS@|$$(realpath $(TILE)/synth/stages)|" tools/equiv_tile.yaml > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQUIV_CMD) job.yaml
 
 # Early sign-off of the placed tile's constraints and taps
 early-signoff-tile: $(TILE_RESULTS)/$(TILE_STAGE).odb

@@ -9,7 +9,7 @@ SCAN_TILE_REPORT ?= $(TILE)/reports/asap7/efpga_tile/base/scan_chains.txt
 SCAN_FABRIC_DB ?= build/fabric/orfs/results/asap7/fabric/base/3_place.odb
 SCAN_FABRIC_REPORT ?= build/fabric/orfs/reports/asap7/fabric/base/scan_chains.txt
 
-SCAN_SHIFT = scripts/scan_shift.py --layout '$(LAYPNR)' --simulator '$(SIM_CMD)' \
+SCAN_SHIFT = scripts/scan_shift.py --layout '$(PNR_CMD)' --simulator '$(SIM_CMD)' \
   --tile-db $(SCAN_TILE_DB) --tile-report $(SCAN_TILE_REPORT)
 SCAN_SHIFT_FABRIC = $(SCAN_SHIFT) fabric --fabric-db $(SCAN_FABRIC_DB) --fabric-report $(SCAN_FABRIC_REPORT)
 
