@@ -143,3 +143,4 @@ clean-tile:
 # Top level, and the project's own checks
 include flow/fabric/fabric.mk
 include scripts/checks.mk
+include scripts/ci.mk

@@ -1,0 +1,231 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Each finding below gives the failing case, its severity, the
+change to the plan or the reason for none, and the test or run that covers
+it. Later changes to the architecture get the same review, and their
+findings are added here.
+
+Each "Cover" names a bench run (``+test=NAME`` of ``tb/efpga_tb.sv``), a
+sign-off check, or a run record in ``runs/``. The result column says what
+that cover gave at the commit named in the README, or that it has not run
+yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover and result
+   * - R1
+     - A swap of all eight regions with one synchroniser per region, each
+       beside its tile, lets arrival spread and metastability release
+       column 0 one edge before column 3.
+     - serious
+     - One request synchroniser and one start register beside the register
+       port reach every sequencer on the same edge. One acknowledge. The
+       mask is static from request to acknowledge.
+     - Bench run ``swap_all`` (mask 0xFF, a design spanning all tiles,
+       same release cycle at ``user_out``). Sign-off ``crossings`` lists a
+       single request synchroniser.
+   * - R2
+     - Clamp values taken from the outgoing live plane show power-up
+       contents on a region's first swap, and neighbours store them.
+     - serious
+     - Clamp values are captured from the shadow plane, which holds the
+       incoming configuration, when the clamp rises.
+     - Bench run ``swap_traffic`` (a region loaded beside a running one,
+       clamp values checked at the neighbour and ``user_out``). Sign-off
+       ``gatesim`` from random and all-ones starts.
+   * - R3
+     - Goals judged on the workload run alone let a 26-cycle acknowledge or
+       a four-cycle clamp in another run pass.
+     - serious
+     - The limits bound the figures over all runs, and the bench fails any
+       clamp window of a running region other than three cycles.
+     - Sign-off ``goals`` and ``bench``, and a ``[[fault]]`` that lengthens
+       the swap sequence by one cycle.
+   * - R4
+     - The size check allows 1.5 times ``cells``, twice the estimate, so a
+       tile three times the plan would pass.
+     - raised
+     - No change. ``cells`` is a ceiling. The planned size is held by the
+       choice of ``W``, the outline frozen with the RTL and the
+       utilisation check.
+     - Cell count table in ``runs/`` at every synthesis.
+   * - R5
+     - The mirrored lower row puts each upper ``link_out_s[i]`` opposite
+       the lower ``link_out_s[i]``.
+     - minor
+     - Each south link jogs one pin pitch in the spine channel. The top's
+       link table lists every pair.
+     - Top pin and link check, flat timing of the south links, routing and
+       LVS of the top.
+   * - R6
+     - With crossings bounded at one fabric period and synchronisers
+       400 um from the port, the acknowledge reached 28.5 ns against
+       27.9 ns.
+     - serious
+     - Synchronisers beside the port, request and acknowledge bounded at
+       0.5 ns, a three-cycle drain. The worst case is 24.3 ns
+       (see :doc:`plan`).
+     - ``swap_ack_cycles`` over all bench runs with random clock phases,
+       and the crossing delays in flat timing.
+   * - R7
+     - Radix-4 butterfly stages are defined only at ``W`` = 64.
+     - serious
+     - The stage pattern, the link select and the frame count are defined
+       for every multiple of 8 from 48 to 80.
+     - The RTL elaborates and the bench passes at ``W`` = 48 and 80 as
+       well as at the chosen width.
+   * - R8
+     - Power averaged from time zero includes reset and the clamped load,
+       diluting the virus by up to 13%.
+     - serious
+     - The bench prints ``FIGURE virus_start_ns`` at the release and the
+       power window starts there. Throughput counts the uninterrupted
+       stream after the swap.
+     - Sign-off ``power`` (``workload_ns``, ``power_mw``) on the
+       ``workload`` run.
+   * - R9
+     - A one-cycle ``reg_ack`` lets the port sample ``reg_req`` still high
+       and swap again.
+     - serious
+     - Four-phase handshake on the register port (:doc:`interface`).
+     - Bench run ``regs`` (back-to-back accesses) and the Murphi model
+       ``swap_handshake``.
+   * - R10
+     - The spine's horizontal tracks carried about 320 nets against about
+       360 usable tracks.
+     - serious
+     - Identifier copies beside each sequencer on one shared read bus, and
+       the synchronisers in the west strip.
+     - Global route of the top with no overflow, and its congestion map
+       in the run record.
+   * - R11
+     - A short fabric reset after the acknowledge let the fabric side see
+       the stale request and swap again. A short pulse could be missed by
+       the status synchroniser. An identifier copy reloaded during a
+       live-plane load after a configuration reset.
+     - serious
+     - Each reset's release is held for at least 16 cycles. The fabric
+       side starts only on a request it has seen low first. A new request
+       rises only while the synchronised acknowledge is low. Identifier
+       copies hold after a configuration reset until the acknowledge is
+       seen low.
+     - Bench runs ``cfg_reset`` and ``fabric_reset`` (each reset in the
+       acknowledge window and with a write pending, then an access in the
+       first cycle after the reset). Murphi model ``swap_handshake`` with
+       resets of each side.
+   * - R12
+     - A bad CRC on the last frame of a region, with the swap written in
+       the next cycle, put the region live with one stale slot and a
+       successful acknowledge.
+     - serious
+     - Drop flags (one for each region, see S4), checked after the drain.
+       A swap write that finds a masked region's flag set completes with
+       ``reg_err`` and starts no sequence.
+     - Bench run ``swap_traffic`` (bad CRC and bad address on the last
+       frame before the swap write). Murphi model ``frame_drain``.
+   * - R13
+     - In ``func`` the reset bypass was live and ``scan_out`` had to meet
+       0.58 ns from a far tile. The link path between tiles was split by
+       nothing.
+     - serious
+     - ``func`` holds ``scan_en`` and ``test_mode`` at 0, ``scan_out`` is
+       gated by ``test_mode``, the raw-reset crossings are listed for each
+       mode, and the tile's own constraints split the link period.
+     - Sign-off ``sdc``, ``constrained`` and ``crossings`` in both modes
+       at both levels, and the flat timing script.
+   * - R14
+     - A registered ``s_axis_tready`` stays high for up to one edge after
+       ``cfg_rst_n`` falls, and the source retires a lost frame.
+     - serious
+     - ``s_axis_tready`` and ``reg_ack`` are gated by the asynchronously
+       asserted synchroniser output, bounded by a commented
+       ``set_max_delay``.
+     - Bench run ``cfg_reset`` (reset asserted mid-stream at several
+       phases, no transfer while it is low).
+   * - R15
+     - A 50 um grid for each supply put four bumps over every tile,
+       against two or three.
+     - serious
+     - One 50 um checkerboard grid, each bump modelled as points under its
+       pad, and the drop limit split as 0.6% for the tile and 1.8% for the
+       top at the virus power.
+     - The top's IR run with the bump map as sources, and IR maps of both
+       levels.
+   * - R16
+     - The critical-path estimate left out about 200 ps of real loads.
+     - minor
+     - Selects decoded one-hot from static bits, balanced multiplexer
+       trees, an upsized or split LUT flop output, repeated long nets,
+       SLVT for the crossbar and LUTs.
+     - Placed timing at SS with scan flops, clock gates, OCV and
+       uncertainty, within 5% of the period at the first placement.
+
+Second review
+-------------
+
+A second review of the plan worked four more cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover and result
+   * - S1
+     - The internal configuration reset fell asynchronously into scan
+       flops, which have no asynchronous reset. A frame in the spine when
+       ``cfg_rst_n`` fell could be captured with its valid bit set and
+       part of its slot cleared, and overwrite the wrong slot.
+     - serious
+     - The synchroniser's output gates ``s_axis_tready`` and ``reg_ack``
+       at once, and two ordinary flops turn it into the internal reset,
+       which asserts on a clock edge. A frame is written whole or not at
+       all.
+     - Bench run ``cfg_reset`` (reset at several phases against a
+       streaming frame, shadow contents checked by a later swap). Murphi
+       model ``frame_drain``. Timing of the internal reset as an ordinary
+       path.
+   * - S2
+     - A configuration reset cleared the swap mask while the fabric side
+       was about to sample it, so region 7 could swap and region 0 not.
+     - serious
+     - The mask register has no reset. It loads only on the edge where a
+       request rises, which is only while the synchronised acknowledge is
+       low.
+     - Bench run ``cfg_reset`` (reset in the swap window of a two-region
+       mask, both regions checked). Murphi model ``swap_handshake``.
+   * - S3
+     - A ``reg_req`` held high through a configuration reset either swapped
+       again or hung, and the plan did not choose.
+     - serious
+     - A request already high on the last edge of the reset is answered
+       once with ``reg_err`` and no effect. A request that rises after it
+       is a normal access.
+     - Bench run ``cfg_reset`` (swap write held through the reset: one
+       sequence only, one ``reg_err``). Murphi model ``swap_handshake``.
+   * - S4
+     - One shared drop flag, cleared after reloading region 1, let
+       region 5 swap in with a stale slot that had also failed its CRC.
+     - serious
+     - Eight drop flags. Any drop sets all eight, a write to ``DROP``
+       clears the named ones, a new drop on the same edge wins, and a swap
+       is refused if any masked region's flag is set.
+     - Bench runs ``regs`` (clear against drop) and ``swap_traffic`` (two
+       regions with drops, one reloaded and cleared, the other refused).
+       Murphi model ``swap_handshake``.
