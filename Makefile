@@ -44,7 +44,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: all tile synth-tile floorplan-tile place-tile detail-place-tile equiv-tile \
+.PHONY: all tile synth-tile floorplan-tile place-tile detail-place-tile cts-tile equiv-tile \
   check-floorplan-tile test-check-floorplan picture-tile early-signoff-tile clean-tile FORCE
 all: tile
 tile: detail-place-tile check-floorplan-tile picture-tile
@@ -96,6 +96,18 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/detail-place
 	$(TILE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/report.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=report_detail_place
 
+# Clock tree, with setup and hold repair behind it
+cts-tile: $(TILE_RESULTS)/4_cts.odb
+
+$(TILE_STAMPS)/cts: $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC) flow/tile/config.mk \
+  flow/tile/clock_wires.tcl flow/tile/cts.tcl scripts/clock_report.tcl flow/tile/timing.tcl FORCE
+	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
+
+$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc &: $(TILE_STAMPS)/cts
+	$(TILE_FLOW) do-4_1_cts do-4_cts
+	$(TILE_FLOW) run RUN_SCRIPT=scripts/clock_report.tcl CLOCK_STAGE=4_cts RUN_LOG_NAME_STEM=clock_report_cts
+	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/timing.tcl TIMING_STAGE=4_cts RUN_LOG_NAME_STEM=timing_cts
+
 # Floorplan and scan targets held against the placed tile; CI checks the
 # global placement with TILE_STAGE=3_3_place_gp
 TILE_STAGE ?= 3_place
@@ -144,3 +156,4 @@ clean-tile:
 include flow/fabric/fabric.mk
 include scripts/checks.mk
 include scripts/ci.mk
+include model/model.mk

@@ -202,8 +202,10 @@ is low. A read or a plain write raises ``reg_ack`` on that same edge. A
 region identifier read can take longer (see `Region identifiers`_), and a
 swap write completes as described under `Swap`_.
 
-A ``reg_req`` that is already high on the last edge of a configuration
-reset is not a new access. The port completes it once, with ``reg_err`` = 1
+The configuration domain leaves reset on the edge on which
+``s_axis_tready`` rises, at least 18 ``cfg_clk`` edges after ``cfg_rst_n``
+rises. Wait for it before the first access. A ``reg_req`` that is already
+high on the last edge of a configuration reset is not a new access. The port completes it once, with ``reg_err`` = 1
 and no effect, and then follows the handshake as usual. A request that
 rises after the reset has ended is a normal access.
 
@@ -253,7 +255,8 @@ Counter read and increment                The read returns the value before
 Counter clear and increment               The counter ends at 1.
 Drop flag clear and a new drop            All eight flags end set.
 Swap write sampled and a frame accepted   The frame is accepted, drains and is
-                                          written before the swap request rises.
+                                          written on or before the edge on which
+                                          the swap request rises.
 Frame ``valid`` and reset assertion       A frame already accepted is either
                                           written whole or not at all, never in
                                           part (see `Resets`_).
@@ -266,7 +269,8 @@ A write of a region mask to ``SWAP`` swaps the shadow plane of every region
 in the mask into its live plane. The write is sampled on edge X.
 
 1. From the edge after X, ``s_axis_tready`` is 0. Frames accepted up to and
-   including edge X are written to their shadow planes by edge X + 3.
+   including edge X are written to their shadow planes on or before edge
+   X + 3, the first edge on which the request can rise.
 2. On edge X + 3, or the first later edge on which the acknowledge of an
    earlier swap has been seen low, the port checks the swap. If the fabric
    domain is in reset, or the drop flag of any region in the mask is set,
@@ -279,10 +283,13 @@ in the mask into its live plane. The write is sampled on edge X.
    acknowledged the release. ``s_axis_tready`` returns to 1 on that edge.
 
 A mask of 0 runs the handshake and changes no region. No shadow plane is
-written from the rise of the internal request until ``reg_ack`` rises.
+written after the edge on which the internal request rises, until
+``reg_ack`` rises.
 
 If the fabric domain enters reset while a swap is pending, ``reg_ack``
-rises with ``reg_err`` = 1. The regions of the mask may or may not have
+rises with ``reg_err`` = 1, unless the port has already seen the fabric's
+acknowledge on an earlier edge. When the two are seen on the same edge the
+reset wins. After ``reg_err`` the regions of the mask may or may not have
 swapped, and the fabric reset clamps every region to 0 in any case.
 
 Timing
@@ -371,7 +378,9 @@ Configuration reset alone
 
 ``s_axis_tready`` and ``reg_ack`` fall within the same ``cfg_clk`` cycle as
 ``cfg_rst_n`` falls, without waiting for an edge, so no transfer completes
-while the reset is asserted. Two edges later the ingest, the CRC check and
+while the reset is asserted. Their registers reset to 0, so
+``s_axis_tready`` rises only on the first edge after the internal reset
+ends, and no frame is accepted while the ingest is still held in reset. Two edges later the ingest, the CRC check and
 the frame spine are emptied, and the register port, the counters, the drop
 flags and the request side of the swap handshake are reset, all on one
 edge. A frame already accepted is therefore either written to its shadow

@@ -248,7 +248,8 @@ Resets
 
 Each reset port feeds a synchroniser of flops with asynchronous clear. Its
 output falls at once and rises only after 16 edges of its clock following
-the port's release. It gates ``s_axis_tready`` and ``reg_ack`` at once. Two
+the port's release. It gates ``s_axis_tready`` and ``reg_ack`` at once, and both registers
+reset to 0, so neither rises before the internal reset has ended. Two
 ordinary flops then turn it into the internal reset, which asserts and
 releases on clock edges, so every register of the domain enters reset on
 the same edge. ``test_mode`` bypasses both synchronisers.
@@ -271,8 +272,9 @@ swap request, ``cfg_clk``     ``fabric_clk``     two-flop synchroniser
 swap acknowledge              ``cfg_clk``        two-flop synchroniser
 fabric internal reset         ``cfg_clk``        two-flop synchroniser
 swap mask                     sequencers         static while the request is high
-shadow plane                  live plane,        static: no shadow write from the
-                              clamp values       request to the acknowledge
+shadow plane                  live plane,        static: no shadow write after the
+                              clamp values       edge on which the request rises,
+                                                 until the acknowledge
 live region identifier        identifier copies  loaded only with no swap pending
 each reset port               its synchroniser   reset scheme, in ``func``
 ============================  =================  ==================================

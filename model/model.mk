@@ -1,0 +1,6 @@
+# Protocol models, run outside continuous integration
+
+.PHONY: model
+
+model:
+	model/murphi/run.sh
