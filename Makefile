@@ -20,6 +20,7 @@ TILE_SDC := constraints/tile_func.sdc
 TILE := build/tile
 TILE_STAMPS := $(TILE)/stamps
 TILE_RESULTS := $(TILE)/results/asap7/efpga_tile/base
+TILE_REPORTS := $(TILE)/reports/asap7/efpga_tile/base
 
 # Slow-corner libraries, LVT and SLVT
 TILE_LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
@@ -32,9 +33,13 @@ TILE_LIBERTY_LIST := $(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(TILE_LIB
 # that it swaps in, with the flops and latches that have no scan twin
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
+# Fillers of both threshold voltages, without the decap cells, whose M1 can
+# come too close to routed wires
+TILE_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
 # The stock flow on the tile
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk \
-  $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(TILE_DONT_USE)'
+  $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(TILE_DONT_USE)' FILL_CELLS='$(TILE_FILL_CELLS)'
 
 # A stage runs again only when the content of its inputs, or its settings,
 # change: its stamp holds their hash and is rewritten only when that differs
@@ -44,10 +49,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: all tile synth-tile floorplan-tile place-tile detail-place-tile cts-tile equiv-tile \
-  check-floorplan-tile test-check-floorplan picture-tile early-signoff-tile clean-tile FORCE
+.PRECIOUS: $(TILE_STAMPS)/views-%
+
+.PHONY: all tile synth-tile floorplan-tile place-tile detail-place-tile cts-tile global-route-tile route-tile \
+  eco-tile final-tile views-tile equiv-tile check-floorplan-tile test-check-floorplan picture-tile \
+  picture-routed-tile routed-tile early-signoff-tile clean-tile FORCE
 all: tile
 tile: detail-place-tile check-floorplan-tile picture-tile
+routed-tile: final-tile views-tile picture-routed-tile
 
 # Synthesis
 synth-tile: $(TILE)/synth/efpga_tile.v
@@ -100,13 +109,97 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/detail-place
 cts-tile: $(TILE_RESULTS)/4_cts.odb
 
 $(TILE_STAMPS)/cts: $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC) flow/tile/config.mk \
-  flow/tile/clock_wires.tcl flow/tile/cts.tcl scripts/clock_report.tcl flow/tile/timing.tcl FORCE
+  flow/tile/clock_wires.tcl flow/tile/cts.tcl scripts/clock_report.tcl flow/tile/timing.tcl \
+  flow/tile/parasitics.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
 
 $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc &: $(TILE_STAMPS)/cts
 	$(TILE_FLOW) do-4_1_cts do-4_cts
 	$(TILE_FLOW) run RUN_SCRIPT=scripts/clock_report.tcl CLOCK_STAGE=4_cts RUN_LOG_NAME_STEM=clock_report_cts
 	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/timing.tcl TIMING_STAGE=4_cts RUN_LOG_NAME_STEM=timing_cts
+
+# Global route, with repair on its estimates
+global-route-tile: $(TILE_RESULTS)/5_1_grt.odb
+
+$(TILE_STAMPS)/global-route: $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc flow/tile/config.mk \
+  flow/tile/route.tcl flow/tile/timing.tcl flow/tile/parasitics.tcl FORCE
+	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/global-route
+	rm -f $(TILE_REPORTS)/congestion*.rpt
+	$(TILE_FLOW) do-5_1_grt
+	@if [ -s $(TILE_REPORTS)/congestion_post_recover_power.rpt ]; then \
+	  echo "global route overflows, see $(TILE_REPORTS)/congestion_post_recover_power.rpt"; exit 1; fi
+	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/timing.tcl TIMING_STAGE=5_1_grt RUN_LOG_NAME_STEM=timing_global_route
+
+# Detailed route and fill
+route-tile: $(TILE_RESULTS)/5_route.odb
+
+$(TILE_STAMPS)/route: $(TILE_RESULTS)/5_1_grt.odb flow/tile/config.mk flow/tile/timing.tcl \
+  flow/tile/parasitics.tcl FORCE
+	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE) $(TILE_FILL_CELLS))
+
+$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc &: $(TILE_STAMPS)/route
+	$(TILE_FLOW) do-5_2_route
+	@if [ -s $(TILE_REPORTS)/5_route_drc.rpt ]; then \
+	  echo "detailed route left violations, see $(TILE_REPORTS)/5_route_drc.rpt"; exit 1; fi
+	$(TILE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/timing.tcl TIMING_STAGE=5_route RUN_LOG_NAME_STEM=timing_route
+
+# Timing ECO on the routed tile, written as the flow's fill stage
+eco-tile: $(TILE_RESULTS)/6_1_fill.odb
+
+$(TILE_STAMPS)/eco: $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc flow/tile/config.mk flow/tile/eco.tcl \
+  flow/tile/parasitics.tcl FORCE
+	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE) $(TILE_FILL_CELLS))
+
+$(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_1_fill.sdc &: $(TILE_STAMPS)/eco
+	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/eco.tcl RUN_LOG_NAME_STEM=6_eco
+
+# Final database, DEF, netlist, SPEF and GDS, with the pin shapes copied to
+# drawn metal
+final-tile: $(TILE_RESULTS)/6_final.gds
+
+$(TILE_STAMPS)/final: $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_1_fill.sdc $(TILE_RESULTS)/5_route.sdc \
+  flow/tile/config.mk flow/tile/gds_pins.py flow/tile/timing.tcl flow/tile/parasitics.tcl scripts/clock_report.tcl FORCE
+	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS))
+
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+  $(TILE_RESULTS)/6_final.gds &: $(TILE_STAMPS)/final
+	$(TILE_FLOW) do-6_final.sdc do-6_report do-gds
+	klayout -zz -rd gds=$(TILE_RESULTS)/6_final.gds -r flow/tile/gds_pins.py
+	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/timing.tcl TIMING_STAGE=6_final RUN_LOG_NAME_STEM=timing_final
+	$(TILE_FLOW) run RUN_SCRIPT=scripts/clock_report.tcl CLOCK_STAGE=6_final RUN_LOG_NAME_STEM=clock_report_final
+
+# Views of the routed tile for the top: abstract LEF, Liberty and SPEF at
+# each corner, one corner a session. The constraints lose their driving
+# cells, which the timing model would count into every arc, and their
+# derates, which the top applies to the model's arcs itself.
+TILE_VIEWS := $(TILE)/views
+TILE_CORNERS := slow typical fast
+views-tile: $(TILE_VIEWS)/efpga_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/efpga_tile_$(corner).lib)
+
+$(TILE_VIEWS)/efpga_tile_views.sdc: $(TILE_SDC)
+	mkdir -p $(@D)
+	grep -v -e set_driving_cell -e set_timing_derate $< > $@
+
+$(TILE_STAMPS)/views-%: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/efpga_tile_views.sdc flow/tile/views.tcl FORCE
+	$(call stamp,$(PNR_VERSION) $(PNR_CMD))
+
+define tile_views
+	VIEWS_CORNER=$(1) VIEWS_DB=$(TILE_RESULTS)/6_final.odb VIEWS_SDC=$(TILE_VIEWS)/efpga_tile_views.sdc \
+	  VIEWS_DIR=$(TILE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_CMD) -exit -no_init -threads 8 flow/tile/views.tcl > $(TILE_VIEWS)/$(1).log 2>&1 \
+	  || { tail -n 20 $(TILE_VIEWS)/$(1).log; exit 1; }
+	grep '^Tile views:' $(TILE_VIEWS)/$(1).log
+endef
+
+$(TILE_VIEWS)/efpga_tile_slow.lib $(TILE_VIEWS)/efpga_tile_slow.spef $(TILE_VIEWS)/efpga_tile.lef &: \
+  $(TILE_STAMPS)/views-slow
+	$(call tile_views,slow)
+
+$(TILE_VIEWS)/efpga_tile_%.lib $(TILE_VIEWS)/efpga_tile_%.spef &: $(TILE_STAMPS)/views-%
+	$(call tile_views,$*)
 
 # Floorplan and scan targets held against the placed tile; CI checks the
 # global placement with TILE_STAGE=3_3_place_gp
@@ -121,11 +214,15 @@ test-check-floorplan: $(TILE_RESULTS)/$(TILE_STAGE).odb
 	  $(TILE_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_ODB=$< \
 	  CHECK_EDIT=tests/cases/tile_pins_crossed.tcl RUN_LOG_NAME_STEM=check_floorplan_bad
 
-# Layout picture
+# Layout pictures, placed and routed
 picture-tile: $(TILE)/tile_placed.png
+picture-routed-tile: $(TILE)/tile_routed.png
 
 $(TILE)/tile_placed.png: $(TILE_RESULTS)/3_place.odb flow/tile/picture.tcl
 	openroad -no_init -exit -no_splash flow/tile/picture.tcl 2>&1 | tail -n 3
+
+$(TILE)/tile_routed.png: $(TILE_RESULTS)/6_final.def flow/tile/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ openroad -no_init -exit -no_splash flow/tile/picture.tcl 2>&1 | tail -n 3
 
 # Equivalence of the last placed netlist with the RTL, scan outputs aside
 equiv-tile: $(TILE)/equiv/$(TILE_STAGE)/report.json

@@ -40,3 +40,25 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = flow/tile/guides.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan/stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/scan/enable_tree.tcl
 export PLACE_DENSITY                 = 0.62
+
+# Clock tree, built from the clock pins at the south edge's centre. Skew is
+# bounded so that the registers on port paths stay near the mean arrival
+# that the port budgets count from.
+export PRE_CTS_TCL            = flow/tile/clock_wires.tcl
+export CTS_ARGS               = -max_skew 25 -max_slew 45
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/tile/cts.tcl
+
+# Repair at both corners. Hold keeps 6 ps in hand, as the top's flat timing
+# reads hold inside the tile 4 to 6 ps worse than the tile alone. The setup
+# margin reaches the repair at the floorplan too, which then upsizes the
+# cells of the link output paths.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN  = 6
+
+# Global route layer adjustments
+export PRE_GLOBAL_ROUTE_TCL = flow/tile/route.tcl
+
+# Routed timing ECO: it runs where setup misses, or where hold keeps less
+# than 4 ps in hand, the least that the top's flat timing needs
+export ECO_HOLD_LEAST = 4
