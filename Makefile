@@ -254,3 +254,4 @@ include flow/fabric/fabric.mk
 include scripts/checks.mk
 include scripts/ci.mk
 include model/model.mk
+include scripts/signoff_checks.mk
