@@ -42,8 +42,10 @@ set_thread_count 8
 read_rtl -top efpga_fabric -blackbox efpga_tile {*}$files
 
 # Optimise across the units but group the cells back into them, so that
-# every cell carries its unit's name for the placement regions
-set_keep_hierarchy -all -across
+# every cell carries its unit's name for the placement regions. The
+# identifier copies keep their borders, or their read bus, one chain of 16
+# wires west along the spine, becomes 128 wires into the register port.
+set_keep_hierarchy -all -across efpga_region_id
 
 # Read the constraints with a / behind each unit's name
 #
