@@ -105,3 +105,12 @@ set_false_path -hold -from [get_ports fabric_rst_n] -to [get_cells {u_fabric_res
 set_max_delay 1160.0 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_cells {u_cfg_reset_sync.stretch_q*}]
 # The asynchronous assertion has no hold relation to the clock
 set_false_path -hold -from [get_ports cfg_rst_n] -to [get_cells {u_cfg_reset_sync.stretch_q*}]
+# Bound the configuration reset where it gates s_axis_tready, reg_ack and the read data at once,
+# through the stretch flops' clear or the test-mode bypass, as both ports must fall within the cycle
+set_max_delay 1160.0 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_ports {s_axis_tready reg_ack reg_err reg_rdata[*]}]
+# The reset falls at any time and has no hold relation to the clock
+set_false_path -hold -from [get_ports cfg_rst_n] -to [get_ports {s_axis_tready reg_ack reg_err reg_rdata[*]}]
+# Bound the same fall into the ingest and the first stage that aligns the reset to the clock
+set_max_delay 1160.0 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_pins {u_cfg_reset_sync.early_q*/D u_ingest.valid_q*/D u_ingest.u_frame_gate.u_icg/ENA}]
+# The reset falls at any time and has no hold relation to the clock
+set_false_path -hold -from [get_ports cfg_rst_n] -to [get_pins {u_cfg_reset_sync.early_q*/D u_ingest.valid_q*/D u_ingest.u_frame_gate.u_icg/ENA}]

@@ -81,3 +81,7 @@ set_false_path -hold -from [get_pins {u_swap_control.mask_q*/CLK}] -to [get_pins
 set_max_delay 580.0 -ignore_clock_latency -through [get_pins {u_tile_*/region_id[*]}] -to [get_pins {u_region_id_*.copy_q*/D}]
 # The copies never sample an identifier while it changes
 set_false_path -hold -through [get_pins {u_tile_*/region_id[*]}] -to [get_pins {u_region_id_*.copy_q*/D}]
+
+# Crossings: reset ports into their synchronisers
+# Test mode bypasses the stretch flops and nothing reads them, so the release of their clear has no removal check
+set_false_path -hold -from [get_ports {fabric_rst_n cfg_rst_n}] -to [get_cells {u_fabric_reset_sync.stretch_q* u_cfg_reset_sync.stretch_q*}]

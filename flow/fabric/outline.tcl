@@ -3,7 +3,7 @@
 source $::env(FABRIC_DIR)/geometry.tcl
 
 # Set the die and core from the tile size
-set outline [list 0 0 [fabric_um $fabric(die_w)] [fabric_um $fabric(die_h)]]
+set outline [list 0 0 [fabric_um $fabric_geometry(die_w)] [fabric_um $fabric_geometry(die_h)]]
 set ::env(DIE_AREA) $outline
 set ::env(CORE_AREA) $outline
 puts "Fabric: die and core area $outline"

@@ -27,7 +27,7 @@ add_pdn_stripe -grid fabric -layer M7 -width 0.544 -pitch 5.4 -offset 1.0
 # supply whichever net it carries.
 set strap_width 1.6
 set pair_pitch [fabric_dbu 10.0]
-set vdd_centre [expr { ($fabric(bump_x) - [fabric_dbu 2.5]) % $pair_pitch }]
+set vdd_centre [expr { ($fabric_geometry(bump_x) - [fabric_dbu 2.5]) % $pair_pitch }]
 set m9_offset [fabric_um $vdd_centre]
 add_pdn_stripe -grid fabric -layer M8 -width $strap_width -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid fabric -layer M9 -width $strap_width -spacing 3.4 -pitch 10.0 -offset $m9_offset
@@ -44,6 +44,6 @@ add_pdn_connect -grid fabric -layers {M7 M8}
 add_pdn_connect -grid fabric -layers {M8 M9} -cut_pitch 0.114
 
 # Join M7 to the tiles' M6 supply pins
-define_pdn_grid -name tile -macro -cells [list [$fabric(tile_master) getName]] \
+define_pdn_grid -name tile -macro -cells [list [$fabric_geometry(tile_master) getName]] \
   -voltage_domains CORE -halo {1.0 1.0}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078

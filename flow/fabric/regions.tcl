@@ -22,12 +22,14 @@ set fabric_units {
 
 # Regions act as fences: the placer keeps every other cell out of them, the
 # port and repair buffers included. Each region therefore leaves free rows
-# beside the pins and along the spine, where those buffers can go.
+# beside the pins and along the spine, where those buffers can go. The
+# regions hold through global placement only, and global_placed.tcl
+# releases them for the repairs that follow.
 set halo [fabric_dbu 1.0]
 set port_band [fabric_dbu 4.0]
 set die [$fabric_block getDieArea]
 set tile_boxes {}
-dict for { region inst } $fabric(tiles) {
+dict for { region inst } $fabric_geometry(tiles) {
   dict set tile_boxes $region [$inst getBBox]
 }
 
@@ -53,6 +55,61 @@ foreach inst [$fabric_block getInsts] {
   }
 }
 
+# Give each cell that synthesis moved out of the units to the area of the
+# units it is wired to, over nets of up to 16 pins, one ring of neighbours
+# a pass. The rest, in the controller's cones, stay in the west strip.
+set area_of [dict create]
+dict for { area insts } $members {
+  foreach inst $insts {
+    dict set area_of $inst $area
+  }
+}
+set loose {}
+foreach inst [$fabric_block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] != "CORE" || [dict exists $area_of $inst] } {
+    continue
+  }
+  lappend loose $inst
+}
+set moved_out [llength $loose]
+while { [llength $loose] } {
+  set placed {}
+  set left {}
+  foreach inst $loose {
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > 16 } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if { $neighbour != $inst && [dict exists $area_of $neighbour] } {
+          dict incr votes [dict get $area_of $neighbour]
+        }
+      }
+    }
+    if { [dict size $votes] } {
+      lappend placed $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    } else {
+      lappend left $inst
+    }
+  }
+  if { ![llength $placed] } {
+    foreach inst $left {
+      lappend placed $inst west
+    }
+    set left {}
+  }
+  foreach { inst area } $placed {
+    dict set area_of $inst $area
+    dict lappend members $area $inst
+  }
+  set loose $left
+}
+puts "Fabric: $moved_out cells outside the units given to the areas of their neighbours"
+
 # Set the west strip clear of its port band and of the tiles' halo
 set west_x1 [expr { [[dict get $tile_boxes 0] xMin] - $halo }]
 set areas [dict create]
@@ -71,7 +128,7 @@ set spine_y1 [expr { [[dict get $tile_boxes 0] yMin] - $halo }]
 for { set column 0 } { $column < 4 } { incr column } {
   set strobes {}
   foreach pin {iso_clamp swap_load flop_init} {
-    set box [[[dict get $fabric(tiles) $column] findITerm $pin] getBBox]
+    set box [[[dict get $fabric_geometry(tiles) $column] findITerm $pin] getBBox]
     lappend strobes [expr { ([$box xMin] + [$box xMax]) / 2 }]
   }
   set centre [expr { ([tcl::mathfunc::min {*}$strobes] + [tcl::mathfunc::max {*}$strobes]) / 2 }]
@@ -99,4 +156,3 @@ dict for { area insts } $members {
   puts [format "Fabric: region %s at %.3f %.3f %.3f %.3f holds %d cells" $area \
     [fabric_um $x0] [fabric_um $y0] [fabric_um $x1] [fabric_um $y1] [llength $insts]]
 }
-

@@ -9,7 +9,7 @@ set out_dir $::env(FABRIC_TILE_VIEWS)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Read the cell libraries of the corner
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
   foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*] {
     read_liberty $lib

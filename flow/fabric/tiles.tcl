@@ -3,7 +3,7 @@
 source $::env(FABRIC_DIR)/geometry.tcl
 
 # Place the upper row in R0 and the lower row in MX, south edges facing the spine
-dict for { region inst } $fabric(tiles) {
+dict for { region inst } $fabric_geometry(tiles) {
   lassign [fabric_tile_origin $region] x y orientation
   place_macro -macro_name [$inst getName] -location [list [fabric_um $x] [fabric_um $y]] \
     -orientation $orientation
@@ -16,7 +16,7 @@ dict for { region inst } $fabric(tiles) {
 
 # Measure the channels as placed
 proc fabric_tile_box { region } {
-  return [[dict get $::fabric(tiles) $region] getBBox]
+  return [[dict get $::fabric_geometry(tiles) $region] getBBox]
 }
 set channels {}
 for { set column 0 } { $column < 3 } { incr column } {
@@ -33,7 +33,7 @@ for { set column 0 } { $column < 4 } { incr column } {
 }
 foreach { name width } $channels {
   puts [format "Fabric: channel %s %.3f um" $name [fabric_um $width]]
-  if { $width > $fabric(channel_max) } {
-    error [format "Channel %s is %.3f um, over %.3f um." $name [fabric_um $width] [fabric_um $fabric(channel_max)]]
+  if { $width > $fabric_geometry(channel_max) } {
+    error [format "Channel %s is %.3f um, over %.3f um." $name [fabric_um $width] [fabric_um $fabric_geometry(channel_max)]]
   }
 }

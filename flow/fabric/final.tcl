@@ -1,0 +1,6 @@
+# Fabric final report settings
+
+# Give M8 and M9 the extraction rules' resistance, which the platform
+# leaves out, so that the drop analysis can run on the bump straps
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
