@@ -60,9 +60,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=load",
-      "+test=swap_traffic",
-      "+test=swap_all",
-      "+test=regs",
+      "+test=traffic",
+      "+test=all",
+      "+test=registers",
       "+test=cfg_reset",
       "+test=fabric_reset",
       "+test=workload"

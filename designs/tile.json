@@ -61,9 +61,9 @@
     "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=load",
-      "+test=swap_traffic",
-      "+test=swap_all",
-      "+test=regs",
+      "+test=traffic",
+      "+test=all",
+      "+test=registers",
       "+test=cfg_reset",
       "+test=fabric_reset",
       "+test=workload"

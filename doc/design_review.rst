@@ -34,7 +34,7 @@ Plan review
      - One request synchroniser and one start register beside the register
        port reach every sequencer on the same edge. One acknowledge. The
        mask is static from request to acknowledge.
-     - Bench run ``swap_all`` (mask 0xFF, a design spanning all tiles,
+     - Bench run ``all`` (mask 0xFF, a design spanning all tiles,
        same release cycle at ``user_out``). Sign-off ``crossings`` lists a
        single request synchroniser.
    * - R2
@@ -43,7 +43,7 @@ Plan review
      - serious
      - Clamp values are captured from the shadow plane, which holds the
        incoming configuration, when the clamp rises.
-     - Bench run ``swap_traffic`` (a region loaded beside a running one,
+     - Bench run ``traffic`` (a region loaded beside a running one,
        clamp values checked at the neighbour and ``user_out``). Sign-off
        ``gatesim`` from random and all-ones starts.
    * - R3
@@ -101,7 +101,7 @@ Plan review
        and swap again.
      - serious
      - Four-phase handshake on the register port (:doc:`interface`).
-     - Bench run ``regs`` (back-to-back accesses) and the Murphi model
+     - Bench run ``registers`` (back-to-back accesses) and the Murphi model
        ``swap_handshake``.
    * - R10
      - The spine's horizontal tracks carried about 320 nets against about
@@ -134,7 +134,7 @@ Plan review
      - Drop flags (one for each region, see S4), checked after the drain.
        A swap write that finds a masked region's flag set completes with
        ``reg_err`` and starts no sequence.
-     - Bench run ``swap_traffic`` (bad CRC and bad address on the last
+     - Bench run ``traffic`` (bad CRC and bad address on the last
        frame before the swap write). Murphi model ``frame_drain``.
    * - R13
      - In ``func`` the reset bypass was live and ``scan_out`` had to meet
@@ -226,6 +226,6 @@ A second review of the plan worked four more cases through it.
      - Eight drop flags. Any drop sets all eight, a write to ``DROP``
        clears the named ones, a new drop on the same edge wins, and a swap
        is refused if any masked region's flag is set.
-     - Bench runs ``regs`` (clear against drop) and ``swap_traffic`` (two
+     - Bench runs ``registers`` (clear against drop) and ``traffic`` (two
        regions with drops, one reloaded and cleared, the other refused).
        Murphi model ``swap_handshake``.
