@@ -53,10 +53,10 @@ endef
 
 .PHONY: all tile synth-tile floorplan-tile place-tile detail-place-tile cts-tile global-route-tile route-tile \
   eco-tile final-tile views-tile equiv-tile check-floorplan-tile test-check-floorplan picture-tile \
-  picture-routed-tile routed-tile early-signoff-tile clean-tile FORCE
+  picture-routed-tile routed-tile early-signoff-tile clean-tile check-barred-tile test-check-barred handoff FORCE
 all: tile
 tile: detail-place-tile check-floorplan-tile picture-tile
-routed-tile: final-tile views-tile picture-routed-tile
+routed-tile: final-tile check-barred-tile views-tile picture-routed-tile
 
 # Synthesis
 synth-tile: $(TILE)/synth/efpga_tile.v
@@ -171,6 +171,20 @@ $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.
 	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/timing.tcl TIMING_STAGE=6_final RUN_LOG_NAME_STEM=timing_final
 	$(TILE_FLOW) run RUN_SCRIPT=scripts/clock_report.tcl CLOCK_STAGE=6_final RUN_LOG_NAME_STEM=clock_report_final
 
+# Fail on any cell that the layout may not use, other than the clock gates
+# that the source instantiates by name. CI checks the global placement with
+# BARRED_STAGE=3_3_place_gp.
+BARRED_STAGE ?= 6_final
+BARRED_KEPT = $(sort $(shell grep -ohE '\b[A-Za-z0-9]+_ASAP7_75t_S?[LR]\b' rtl/*.sv))
+
+check-barred-tile: $(TILE_RESULTS)/$(BARRED_STAGE).odb
+	scripts/check_barred.sh $(TILE_RESULTS)/$(BARRED_STAGE).v '$(TILE_DONT_USE)' '$(BARRED_KEPT)'
+
+# The check must fail on a netlist that holds a barred inverter
+test-check-barred:
+	scripts/expect_failure.sh 'FAIL  1 of 3 cells in tests/cases/barred_cells.v are barred' \
+	  scripts/check_barred.sh tests/cases/barred_cells.v '$(TILE_DONT_USE)' '$(BARRED_KEPT)'
+
 # Views of the routed tile for the top: abstract LEF, Liberty and SPEF at
 # each corner, one corner a session. The constraints lose their driving
 # cells, which the timing model would count into every arc, and their
@@ -251,6 +265,30 @@ clean-tile:
 
 # Top level, and the project's own checks
 include flow/fabric/fabric.mk
+
+# Hand-off views of both levels. The top is laid out in a second make, which
+# finds the routed tile's views that the first one wrote.
+HANDOFF := build/handoff
+FABRIC_RESULTS_LOCAL := build/fabric/orfs/results/asap7/fabric/base
+FABRIC_VIEWS_LOCAL := build/fabric/views
+
+handoff:
+	$(MAKE) --no-print-directory routed-tile check-barred-tile
+	$(MAKE) --no-print-directory fabric-views check-barred-fabric
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tile $(HANDOFF)/fabric
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/tile/efpga_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/tile/efpga_tile.v
+	cp $(TILE_VIEWS)/efpga_tile.lef $(TILE_VIEWS)/efpga_tile_*.lib $(TILE_VIEWS)/efpga_tile_*.spef $(HANDOFF)/tile/
+	cp constraints/tile_func.sdc constraints/tile_shift.sdc $(HANDOFF)/tile/
+	cp $(FABRIC_RESULTS_LOCAL)/6_final.gds $(HANDOFF)/fabric/efpga_fabric.gds
+	cp $(FABRIC_RESULTS_LOCAL)/6_final.v $(HANDOFF)/fabric/efpga_fabric.v
+	cp $(FABRIC_VIEWS_LOCAL)/efpga_fabric.lef $(FABRIC_VIEWS_LOCAL)/efpga_fabric_*.lib \
+	  $(FABRIC_VIEWS_LOCAL)/efpga_fabric_*.spef $(HANDOFF)/fabric/
+	cp constraints/fabric_func.sdc constraints/fabric_shift.sdc $(HANDOFF)/fabric/
+	@echo "Hand-off views in $(HANDOFF):"
+	@cd $(HANDOFF) && for file in */*; do printf '  %-36s %10s bytes\n' $$file $$(stat -c %s $$file); done
+
 include scripts/checks.mk
 include scripts/ci.mk
 include model/model.mk

@@ -19,6 +19,13 @@ foreach inst [$block getInsts] {
     utl::error FLW 901 "No scan twin for [$master getName]"
   }
 
+  # Refuse a twin that layout may not use
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern [$twin getName]]} {
+      utl::error FLW 903 "The scan twin [$twin getName] of [$inst getName] is barred by $pattern"
+    }
+  }
+
   # Note the nets, then replace the instance
   set name [$inst getName]
   set nets {}

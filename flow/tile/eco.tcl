@@ -4,6 +4,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/tile/parasitics.tcl
 load_design 5_route.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 stage_parasitics
 set block [ord::get_db_block]

@@ -1,5 +1,10 @@
 # Tile outline
 
+# Bar the cells that layout may not use. The flow applies DONT_USE_CELLS only
+# from global placement on, so its floorplan repair, which runs after this
+# script, would otherwise size cells down to the xp inverters and gates.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The outline is a 1.6:1 rectangle, wider than tall, whose core holds the
 # synthesised cells at 54%. Flops count at the size of their scan twins,
 # which replace them right after the floorplan.

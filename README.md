@@ -58,6 +58,7 @@ protocol models.
 
     make tile            # tile: synthesis through detailed placement, checks, picture
     make fabric          # top level through detailed placement
+    make handoff         # routed views of both levels, copied to build/handoff
     make model           # protocol models (outside CI)
     bash .ci/run         # the test command: bench, flow through placement, checks
 
