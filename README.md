@@ -12,7 +12,7 @@ register port while the other seven tiles keep running. The tile is built
 from standard cells only, hardened once and placed eight times by the top
 level (`efpga_fabric`).
 
-![Placed tile at W = 80: four clusters in west-to-east strips, switch network along the middle](doc/images/tile_placed.png)
+![The routed fabric: controller in the west strip, eight tiles with the lower row mirrored, the frame spine between the rows](runs/images/fabric_routed.png)
 
 The specification is in `doc/` (start with `doc/interface.rst` and
 `doc/plan.rst`).
