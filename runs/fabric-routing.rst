@@ -35,14 +35,17 @@ Wide-spaced clock wires met the      the trees are built with half the
 tiles' clock pins                    non-default spacing
 ===================================  ===========================================
 
-After these, the first global route of the final run still leaves one M2
-gcell edge at (197.8, 66.1) um one track over, among repeaters of the
-spine bus beside ``u_region_id_5``::
+After these, the global route still left one M2 gcell edge at
+(197.8, 66.1) um one track over, among repeaters of the spine bus beside
+``u_region_id_5``::
 
     [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
 
-Detailed routing ends with no violation (``5_route_drc.rpt`` is empty), but
-the global route is not yet clean. That is open.
+``flow/fabric/route.tcl`` now keeps a fifth of the M2 tracks free for the
+detailed router instead of a quarter, as the tile already does on M4 and
+M6. The next run's final congestion report shows no overflow on any layer
+(the tightest area is at 85% of what detailed routing can fill), and
+detailed routing ends with no violation (``5_route_drc.rpt`` is empty).
 
 Scan and clocks
 ---------------
@@ -67,10 +70,10 @@ parasitics. No endpoint fails.
 ==================  ==========  =======
 Check               fabric_clk  cfg_clk
 ==================  ==========  =======
-setup, SS           +88.3       +116.0
-hold, SS            +19.9       +27.6
-setup, FF           +303.4      +766.9
-hold, FF            +8.4        +8.9
+setup, SS           +85.2       +123.6
+hold, SS            +19.9       +27.9
+setup, FF           +318.0      +767.9
+hold, FF            +8.4        +10.3
 ==================  ==========  =======
 
 Repair added 238 setup buffers and 1,166 hold buffers after the tree,

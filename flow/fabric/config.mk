@@ -74,6 +74,9 @@ export CTS_ARGS = -max_skew 30 -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FABRIC_DIR)/cts.tcl
 
+# Global route with a fifth of the M2 tracks kept free
+export PRE_GLOBAL_ROUTE_TCL = $(FABRIC_DIR)/route.tcl
+
 # Repair at both corners, with hold margin for the tiles' final views
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10

@@ -75,7 +75,7 @@ fabric-synth: $(FABRIC_BUILD)/synth/efpga_fabric.v
 # told that this file is old, so any change to it or to the scripts starts
 # the layout afresh.
 FABRIC_LAYOUT_SCRIPTS := $(addprefix $(FABRIC_ROOT)/flow/fabric/,geometry.tcl outline.tcl pins.tcl \
-  tiles.tcl regions.tcl pdn.tcl bumps.tcl global_placed.tcl resized.tcl placed.tcl clock_wires.tcl cts.tcl final.tcl) \
+  tiles.tcl regions.tcl pdn.tcl bumps.tcl global_placed.tcl resized.tcl placed.tcl clock_wires.tcl cts.tcl route.tcl final.tcl) \
   $(addprefix $(FABRIC_ROOT)/flow/scan/,fabric_swap.tcl fabric_stitch.tcl fabric_enable_tree.tcl)
 
 $(FABRIC_RESULTS)/1_2_yosys.v: $(FABRIC_BUILD)/synth/efpga_fabric.v $(FABRIC_SDC) $(FABRIC_LAYOUT_SCRIPTS) $(FABRIC_CONFIG)
