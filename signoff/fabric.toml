@@ -74,3 +74,13 @@ reason = "in test mode the reset ports bypass their synchronisers so that scan c
 [power]
 workload = "test=workload"
 from_ns = "virus_start_ns"
+
+# A swap sequence one cycle longer clamps a running region for four cycles,
+# which the bench and the clamp goal must both refuse
+[[fault]]
+patch = "tests/faults/longer_clamp.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/longer_clamp.patch"
+fails = "goals"
