@@ -36,7 +36,8 @@ Plan review
        mask is static from request to acknowledge.
      - Bench run ``all`` (mask 0xFF, a design spanning all tiles,
        same release cycle at ``user_out``). Sign-off ``crossings`` lists a
-       single request synchroniser.
+       single request synchroniser. Result: ``all`` passes, every region
+       releases on one edge.
    * - R2
      - Clamp values taken from the outgoing live plane show power-up
        contents on a region's first swap, and neighbours store them.
@@ -45,7 +46,9 @@ Plan review
        incoming configuration, when the clamp rises.
      - Bench run ``traffic`` (a region loaded beside a running one,
        clamp values checked at the neighbour and ``user_out``). Sign-off
-       ``gatesim`` from random and all-ones starts.
+       ``gatesim`` from random and all-ones starts. Result: ``traffic`` passes;
+       gate-level runs pass from random starts and are open from all ones
+       (``signoff/pending``).
    * - R3
      - Goals judged on the workload run alone let a 26-cycle acknowledge or
        a four-cycle clamp in another run pass.
@@ -53,7 +56,8 @@ Plan review
      - The limits bound the figures over all runs, and the bench fails any
        clamp window of a running region other than three cycles.
      - Sign-off ``goals`` and ``bench``, and a ``[[fault]]`` that lengthens
-       the swap sequence by one cycle.
+       the swap sequence by one cycle. Result: on a copy with that fault
+       ``traffic`` and ``all`` fail with clamp windows of 4.
    * - R4
      - The size check allows 1.5 times ``cells``, twice the estimate, so a
        tile three times the plan would pass.
@@ -61,7 +65,8 @@ Plan review
      - No change. ``cells`` is a ceiling. The planned size is held by the
        choice of ``W``, the outline frozen with the RTL and the
        utilisation check.
-     - Cell count table in ``runs/`` at every synthesis.
+     - Cell count table in ``runs/`` at every synthesis. Result:
+       ``runs/cell_counts.csv``.
    * - R5
      - The mirrored lower row puts each upper ``link_out_s[i]`` opposite
        the lower ``link_out_s[i]``.
@@ -69,7 +74,8 @@ Plan review
      - Each south link jogs one pin pitch in the spine channel. The top's
        link table lists every pair.
      - Top pin and link check, flat timing of the south links, routing and
-       LVS of the top.
+       LVS of the top. Result: the top routes with no violation and passes
+       LVS.
    * - R6
      - With crossings bounded at one fabric period and synchronisers
        400 um from the port, the acknowledge reached 28.5 ns against
@@ -79,14 +85,15 @@ Plan review
        0.5 ns, a three-cycle drain. The worst case is 24.3 ns
        (see :doc:`plan`).
      - ``swap_ack_cycles`` over all bench runs with random clock phases,
-       and the crossing delays in flat timing.
+       and the crossing delays in flat timing. Result: 18.92 fabric cycles
+       in every run, and positive crossing slack in flat timing.
    * - R7
      - Radix-4 butterfly stages are defined only at ``W`` = 64.
      - serious
      - The stage pattern, the link select and the frame count are defined
        for every multiple of 8 from 48 to 80.
      - The RTL elaborates and the bench passes at ``W`` = 48 and 80 as
-       well as at the chosen width.
+       well as at the chosen width. Result: every run passes at 48 and 80.
    * - R8
      - Power averaged from time zero includes reset and the clamped load,
        diluting the virus by up to 13%.
@@ -95,14 +102,15 @@ Plan review
        power window starts there. Throughput counts the uninterrupted
        stream after the swap.
      - Sign-off ``power`` (``workload_ns``, ``power_mw``) on the
-       ``workload`` run.
+       ``workload`` run. Result: the tile's power window starts at
+       374.6 ns.
    * - R9
      - A one-cycle ``reg_ack`` lets the port sample ``reg_req`` still high
        and swap again.
      - serious
      - Four-phase handshake on the register port (:doc:`interface`).
      - Bench run ``registers`` (back-to-back accesses) and the Murphi model
-       ``swap_handshake``.
+       ``swap_handshake``. Result: both pass.
    * - R10
      - The spine's horizontal tracks carried about 320 nets against about
        360 usable tracks.
@@ -110,7 +118,8 @@ Plan review
      - Identifier copies beside each sequencer on one shared read bus, and
        the synchronisers in the west strip.
      - Global route of the top with no overflow, and its congestion map
-       in the run record.
+       in the run record. Result: no overflow after the fixes in
+       ``runs/fabric-routing.rst``.
    * - R11
      - A short fabric reset after the acknowledge let the fabric side see
        the stale request and swap again. A short pulse could be missed by
@@ -125,7 +134,7 @@ Plan review
      - Bench runs ``cfg_reset`` and ``fabric_reset`` (each reset in the
        acknowledge window and with a write pending, then an access in the
        first cycle after the reset). Murphi model ``swap_handshake`` with
-       resets of each side.
+       resets of each side. Result: all pass.
    * - R12
      - A bad CRC on the last frame of a region, with the swap written in
        the next cycle, put the region live with one stale slot and a
@@ -135,7 +144,7 @@ Plan review
        A swap write that finds a masked region's flag set completes with
        ``reg_err`` and starts no sequence.
      - Bench run ``traffic`` (bad CRC and bad address on the last
-       frame before the swap write). Murphi model ``frame_drain``.
+       frame before the swap write). Murphi model ``frame_drain``. Result: both pass.
    * - R13
      - In ``func`` the reset bypass was live and ``scan_out`` had to meet
        0.58 ns from a far tile. The link path between tiles was split by
@@ -145,7 +154,8 @@ Plan review
        gated by ``test_mode``, the raw-reset crossings are listed for each
        mode, and the tile's own constraints split the link period.
      - Sign-off ``sdc``, ``constrained`` and ``crossings`` in both modes
-       at both levels, and the flat timing script.
+       at both levels, and the flat timing script. Result: all pass at the tile; flat timing
+       passes in both modes.
    * - R14
      - A registered ``s_axis_tready`` stays high for up to one edge after
        ``cfg_rst_n`` falls, and the source retires a lost frame.
@@ -154,7 +164,7 @@ Plan review
        asserted synchroniser output, bounded by a commented
        ``set_max_delay``.
      - Bench run ``cfg_reset`` (reset asserted mid-stream at several
-       phases, no transfer while it is low).
+       phases, no transfer while it is low). Result: passes.
    * - R15
      - A 50 um grid for each supply put four bumps over every tile,
        against two or three.
@@ -163,7 +173,8 @@ Plan review
        pad, and the drop limit split as 0.6% for the tile and 1.8% for the
        top at the virus power.
      - The top's IR run with the bump map as sources, and IR maps of both
-       levels.
+       levels. Result: the top drops 1.08% (VDD) and 1.11% (VSS) of its
+       1.8%.
    * - R16
      - The critical-path estimate left out about 200 ps of real loads.
      - minor
@@ -172,6 +183,7 @@ Plan review
        SLVT for the crossbar and LUTs.
      - Placed timing at SS with scan flops, clock gates, OCV and
        uncertainty, within 5% of the period at the first placement.
+       Result: +1.2 ps at ``W`` = 80 (``runs/trial-placement.rst``).
 
 Second review
 -------------
@@ -200,7 +212,7 @@ A second review of the plan worked four more cases through it.
      - Bench run ``cfg_reset`` (reset at several phases against a
        streaming frame, shadow contents checked by a later swap). Murphi
        model ``frame_drain``. Timing of the internal reset as an ordinary
-       path.
+       path. Result: all pass.
    * - S2
      - A configuration reset cleared the swap mask while the fabric side
        was about to sample it, so region 7 could swap and region 0 not.
@@ -210,6 +222,8 @@ A second review of the plan worked four more cases through it.
        low.
      - Bench run ``cfg_reset`` (reset in the swap window of a two-region
        mask, both regions checked). Murphi model ``swap_handshake``.
+       Result: the Murphi model passes; the bench resets a one-region
+       swap only, so the two-region case is not yet run.
    * - S3
      - A ``reg_req`` held high through a configuration reset either swapped
        again or hung, and the plan did not choose.
@@ -219,6 +233,7 @@ A second review of the plan worked four more cases through it.
        is a normal access.
      - Bench run ``cfg_reset`` (swap write held through the reset: one
        sequence only, one ``reg_err``). Murphi model ``swap_handshake``.
+       Result: both pass.
    * - S4
      - One shared drop flag, cleared after reloading region 1, let
        region 5 swap in with a stale slot that had also failed its CRC.
@@ -228,4 +243,7 @@ A second review of the plan worked four more cases through it.
        is refused if any masked region's flag is set.
      - Bench runs ``registers`` (clear against drop) and ``traffic`` (two
        regions with drops, one reloaded and cleared, the other refused).
-       Murphi model ``swap_handshake``.
+       Murphi model ``swap_handshake``. Result: the Murphi model passes,
+       and ``registers`` passes the clear against a drop; the bench clears
+       the flags in halves but does not yet swap a region whose flag is
+       still set beside one whose flag was cleared.
