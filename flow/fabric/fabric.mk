@@ -39,7 +39,7 @@ FABRIC_VIEW_FILES := $(addprefix $(FABRIC_TILE_VIEWS)/efpga_tile,.lef _slow.lib 
 
 ifneq ($(FABRIC_TILE_VIEWS),$(FABRIC_TILE_FINAL))
 # Write one corner per session
-fabric_views = FABRIC_TILE_DB=$(FABRIC_TILE_DB) FABRIC_TILE_SDC=$(FABRIC_TILE_SDC) FABRIC_CORNER=$(1) \
+tile_stand_in_views = FABRIC_TILE_DB=$(FABRIC_TILE_DB) FABRIC_TILE_SDC=$(FABRIC_TILE_SDC) FABRIC_CORNER=$(1) \
   FABRIC_TILE_VIEWS=$(FABRIC_TILE_VIEWS) FLOW_HOME=$(FLOW_HOME) \
   $(FABRIC_PNR) $(FABRIC_ROOT)/flow/fabric/tile_views.tcl > $(FABRIC_TILE_VIEWS)/$(1).log 2>&1 \
   || { tail -5 $(FABRIC_TILE_VIEWS)/$(1).log; exit 1; }
@@ -47,11 +47,11 @@ fabric_views = FABRIC_TILE_DB=$(FABRIC_TILE_DB) FABRIC_TILE_SDC=$(FABRIC_TILE_SD
 $(FABRIC_TILE_VIEWS)/efpga_tile_slow.lib $(FABRIC_TILE_VIEWS)/efpga_tile.lef &: $(FABRIC_TILE_DB) $(FABRIC_TILE_SDC) \
   $(FABRIC_ROOT)/flow/fabric/tile_views.tcl
 	mkdir -p $(FABRIC_TILE_VIEWS)
-	$(call fabric_views,slow)
+	$(call tile_stand_in_views,slow)
 
 $(FABRIC_TILE_VIEWS)/efpga_tile_%.lib: $(FABRIC_TILE_DB) $(FABRIC_TILE_SDC) $(FABRIC_ROOT)/flow/fabric/tile_views.tcl
 	mkdir -p $(FABRIC_TILE_VIEWS)
-	$(call fabric_views,$*)
+	$(call tile_stand_in_views,$*)
 endif
 
 fabric-tile-views: $(FABRIC_VIEW_FILES)
