@@ -24,10 +24,10 @@ gds = "build/tile/results/asap7/efpga_tile/base/6_final.gds"
 lib = { slow = "build/tile/views/efpga_tile_slow.lib", typical = "build/tile/views/efpga_tile_typical.lib", fast = "build/tile/views/efpga_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped to scan flops after the floorplan and stitched into the tile chains after global placement"
+reason = "the top's own flops are swapped to scan flops after the floorplan and stitched ahead of the tile chains after global placement, so the tiles' scan inputs are rewired"
 
 [[allow]]
 what = "unread_input"
@@ -58,6 +58,18 @@ reason = "the mask loads as the request rises and the sequencers read it only on
 scheme = "qualified"
 from = ["u_tile_*/region_id*"]
 reason = "the identifier copies load only while no swap is pending and the synchronised acknowledge is low"
+
+# The port sees s_axis_tready fall at once with the reset, and the ingest
+# takes a frame only on that same gated ready, so its valid flop and clock
+# gate see the reset's asynchronous fall. A frame caught there travels with
+# its valid bit, and the internal reset clears the spine two edges later,
+# so a frame is written whole or not at all, never in part.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_ingest.valid_q", "u_ingest.u_frame_gate.u_icg"]
+reason = "s_axis_tready falls at once with the configuration reset, and the ingest accepts only on that gated ready; a frame caught as the reset falls is written whole or dropped whole"
 
 [[crossing]]
 scheme = "reset"
