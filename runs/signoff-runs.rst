@@ -1,0 +1,79 @@
+Whole sign-off runs of both levels
+==================================
+
+Tile, first run
+---------------
+
+The first whole run of the tile (routed tile of ``runs/tile-routing.rst``)
+passed every layout, timing and deck check, and failed only outside the
+layout::
+
+    FAIL  bench    BENCH FAIL vectors for run swap_traffic at W=80 are missing
+    FAIL  gatesim  efpga_fabric.sv:623: Assertion failed (from ones)
+
+The design descriptions named the bench runs by an older list, and the
+spine assertion in the top's RTL fired from the all-ones start before the
+reset had acted. The run names were corrected, and the RTL assertions are
+now gated on the reset ports (commit 75532c8).
+
+Tile, second run
+----------------
+
+After the barred-cell fix (commit 4f3b115) the second whole run gave::
+
+    PASS  bench, coverage, mutants, size, equiv, rtl, structure, crossings,
+          placement, grid, routing, power, drc, lvs, corners, parasitics,
+          slack, clocks, electrical, sdc, constrained, exceptions
+    FAIL  gatesim  BENCH FAIL user_out ffffffffffffffffffffffff at fabric edge 2 (from ones)
+    FAIL  ir       drop/VDD: 0.61229 % (at most 0.6), 4.29 mV at rebuffer1597 (53.298, 33.21)
+                   drop/VSS: 0.69314 % (at most 0.6), 4.85 mV at rebuffer1734 (85.347, 34.56)
+
+Setup slack was +61.7 ps and hold +4.3 ps, the power on the virus
+8.43 mW. The mutants of the tile's own modules passed (two survivors, both
+single crossbar select decodes).
+
+The gate-level failure came from a change to the bench that started it in
+reset at time 0: the reset synchronisers then saw no falling edge and
+cleared only on the first clock edge, one edge later than the bench
+expects. With the resets asserted at 1 ns again (commit ec23896), a
+gate-level run of the tile passed all 14 items.
+
+The drop sat in the switch-network band across the middle of the tile,
+where the buffered channel wires and the switch multiplexers draw the most
+current (``build/checks_final/ir/tile_VSS.png``). Two changes to the M5
+straps were tried in a side build:
+
+==========================================  ==================================
+Change                                      Result
+==========================================  ==========================================
+M5 straps at half the pitch (2.7 um)        global route one track over on M4 in the
+                                            band, where the via stacks take tracks
+M5 straps nearly twice as wide (0.216 um)   routes clean, setup +80.5 ps, hold
+                                            +10.7 ps; drop 0.376% VDD, 0.358% VSS
+==========================================  ==========================================
+
+The wider straps are now the tile's grid (``flow/tile/pdn.tcl``).
+
+Top, first run
+--------------
+
+The first whole run of the top was stopped after 15 minutes, when the tile
+had to be rebuilt with its new grid. By then it had passed size,
+structure, placement, parasitics, electrical, slack, corners, design,
+grid, clocks, constrained, exceptions, sdc, routing, gatesim, macros,
+power, bench, coverage, ir and lvs, and failed three::
+
+    FAIL  crossings  cfg_rst_n reaches u_ingest.u_frame_gate.u_icg.ENA, which is no flip-flop
+    FAIL  equiv      16 of 1464 macro inputs differ from the synthesised netlist: u_tile_4/scan_in[0] ...
+    FAIL  rtl        16 of 1464 macro inputs differ from the RTL; 245 registers undecided
+
+The configuration reset reaches the ingest's valid flop and clock gate
+through the gated ready, which the specification requires so that
+``s_axis_tready`` falls at once; a frame caught there travels with its
+valid bit and is written whole or dropped whole. That path is now listed
+with its reason. The tiles' scan inputs are rewired by the top's scan
+stitching, and are now held at 0 in the comparison like the scan ports.
+With both changes a run of crossings, equiv and rtl passed; rtl rests on
+random cycles for 140 of 4,235 compare points, the drop and error counters.
+
+Not reached in that run: drc, levels, goals, faults, mutants and record.
