@@ -65,7 +65,8 @@
       "+test=registers",
       "+test=cfg_reset",
       "+test=fabric_reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",

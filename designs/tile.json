@@ -66,7 +66,8 @@
       "+test=registers",
       "+test=cfg_reset",
       "+test=fabric_reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -50,7 +50,11 @@ def main():
                                                  "Then {tuser, tdest, tdata} per frame."])
             words = write_records(os.path.join(folder, f"{name}.records.hex"), records,
                                   header + ["192-bit records: user_in, gaps and swap windows."])
-            checked = ", ".join(f"{label} {share:.0%}" for label, share in stats)
+            if len(stats) > 8:
+                shares = [share for _, share in stats]
+                checked = f"{len(stats)} windows, least {min(shares):.0%}, mean {sum(shares) / len(shares):.0%}"
+            else:
+                checked = ", ".join(f"{label} {share:.0%}" for label, share in stats)
             print(f"W={width} {name}: {frame_count} frame lines, {words} record words, "
                   f"windows checked {checked} ({time.time() - started:.1f} s)", flush=True)
 

@@ -10,9 +10,10 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from efpga_model.config import (  # noqa: E402
-    compile_config, frame_words, pack, random_config, stream_bit, unpack, used_bits)
+    channel_sources, compile_config, frame_words, pack, random_config, stream_bit, unpack, used_bits)
 from efpga_model.crc import crc32_bitwise, frame_bytes, frame_crc  # noqa: E402
-from efpga_model.designs import MARKER_LINK, steady_design, virus_design  # noqa: E402
+from efpga_model.designs import (  # noqa: E402
+    MARKER_LINK, steady_design, sweep_design, sweep_length, sweep_modulus, sweep_step, virus_design)
 from efpga_model.params import WIDTHS, Params  # noqa: E402
 from efpga_model.scenario import PRE, Scenario, ScenarioError  # noqa: E402
 from efpga_model.topology import link_input_sources, marker_bit, north_bits, user_link  # noqa: E402
@@ -102,6 +103,42 @@ class SwitchTest(unittest.TestCase):
         config.xbar[9] = [params.W + 3, params.W + 8, 127, 0]
         flat = compile_config(config, params)
         self.assertEqual(flat["lut_sources"][9][:3], [8 + 3, 64, 64])
+
+
+class SweepTest(unittest.TestCase):
+    def test_every_select_takes_every_value(self):
+        for width in (48, 80):
+            params = Params(width)
+            base = sweep_design(random.Random(9), params, 0)
+            codes = [set() for _ in range(128)]
+            switch = [set() for _ in range(3 * width)]
+            links = [set() for _ in range(32)]
+            for step in range(sweep_length(params)):
+                config = sweep_step(base, params, step)
+                self.assertEqual(unpack(pack(config, params), params), config)
+                for lut in range(32):
+                    for i in range(4):
+                        codes[4 * lut + i].add(config.xbar[lut][i])
+                for stage in range(3):
+                    for j in range(width):
+                        switch[stage * width + j].add(config.switch[stage][j])
+                for m in range(32):
+                    links[m].add(config.link_select[m])
+            self.assertEqual(sweep_modulus(params), width + 9)
+            self.assertTrue(all(found == set(range(width + 9)) for found in codes))
+            self.assertTrue(all(found == set(range(4)) for found in switch))
+            self.assertTrue(all(found == set(range(16)) for found in links))
+
+    def test_every_code_read_and_every_flop_on_the_channel(self):
+        params = Params(80)
+        base = sweep_design(random.Random(10), params, 0)
+        for step in range(0, sweep_length(params), 7):
+            config = sweep_step(base, params, step)
+            read = {v for inputs in config.xbar for v in inputs}
+            self.assertEqual(read, set(range(sweep_modulus(params))))
+            self.assertEqual(set(channel_sources(config, params)), set(range(64)))
+            for inputs in config.xbar:
+                self.assertEqual(len(set(inputs)), 4)
 
 
 class TopologyTest(unittest.TestCase):

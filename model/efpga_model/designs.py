@@ -223,3 +223,80 @@ def virus_design(rng, params, region_id):
     config.init[channel[(first + params.S1 * config.link_select[first]) % params.W]] = 1
     return config
 
+
+XOR_TABLES = (0x6996, 0x9669)
+
+
+def sweep_modulus(params):
+    """Crossbar codes a sweep steps through: every choice, then the first
+    code that gives 0 where the field can hold it."""
+    return min(params.W + LUTS + 1, 1 << params.XB)
+
+
+def sweep_design(rng, params, region_id):
+    """Step 0 of a sweep. Every LUT is an XOR or XNOR of its four inputs, so
+    a change of any input flips its flop and spreads through the tile."""
+    config = TileConfig(params.W, region_id=region_id)
+    offsets = sweep_offsets(rng, params)
+    for lut in range(32):
+        config.table[lut] = rng.choice(XOR_TABLES)
+        config.init[lut] = rng.getrandbits(1)
+        config.xbar[lut] = offsets[4 * lut:4 * lut + 4]
+    config.switch = [sweep_stage0(rng, params), [rng.getrandbits(2)] * params.W, [rng.getrandbits(2)] * params.W]
+    config.link_select = [rng.getrandbits(4) for _ in range(LINKS)]
+    config.clamp = [rng.getrandbits(1) for _ in range(LINKS)]
+    return config
+
+
+def sweep_offsets(rng, params):
+    """Step-0 crossbar codes of the 128 LUT inputs. Every code is taken
+    once before any is taken again, so at every step each channel wire and
+    cluster flop has a reader, and the four inputs of a LUT differ, so
+    that no XOR table cancels a pair."""
+    modulus = sweep_modulus(params)
+    for _ in range(100):
+        pool = []
+        while len(pool) < 4 * 32:
+            pool += rng.sample(range(modulus), modulus)
+        pool = pool[:4 * 32]
+        rng.shuffle(pool)
+        if all(len(set(pool[4 * lut:4 * lut + 4])) == 4 for lut in range(32)):
+            return pool
+    raise RouteError("no crossbar codes without a repeat within a LUT")
+
+
+def sweep_stage0(rng, params):
+    """First-stage selects under which the multiplexers of each residue
+    class mod 16 pick different sources at every step. From a width of 64
+    every source then reaches the channel, through later stages that only
+    rotate it; below that one source per class is left out at each step."""
+    selects = [0] * params.W
+    for residue in range(16):
+        order = rng.sample(range(4), 4)
+        for t, wire in enumerate(range(residue, params.W, 16)):
+            source_class = order[t] if t < 4 else rng.randrange(4)
+            selects[wire] = (source_class - t) % 4
+    return selects
+
+
+def sweep_length(params):
+    """Steps of a sweep. Below a width of 64 the crossbar codes are swept
+    twice, and the switch selects advance one extra step in the second
+    pass, so every code meets a switch setting that brings the sources
+    left out in the first pass to the channel."""
+    passes = 1 if params.W >= 64 else 2
+    return passes * sweep_modulus(params)
+
+
+def sweep_step(base, params, step):
+    """Step k of a sweep: every crossbar and link select advanced by k in
+    its own range, the switch selects by k plus the number of passes done,
+    and every clamp value inverted on odd steps."""
+    modulus = sweep_modulus(params)
+    config = base.copy()
+    config.xbar = [[(v + step) % modulus for v in inputs] for inputs in base.xbar]
+    switch_step = step + step // modulus
+    config.switch = [[(k + switch_step) % 4 for k in stage] for stage in base.switch]
+    config.link_select = [(k + step) % 16 for k in base.link_select]
+    config.clamp = [value ^ (step & 1) for value in base.clamp]
+    return config

@@ -5,7 +5,8 @@ import random
 
 from .config import frame_words, pack, tdest
 from .crc import frame_crc
-from .designs import complement_clamps, random_design, steady_design, virus_design
+from .designs import (complement_clamps, random_design, steady_design, sweep_design, sweep_length, sweep_step,
+                      virus_design)
 from .params import REGIONS, USER_BITS
 from .scenario import PRE, Scenario
 from .topology import EAST, NORTH, SOUTH, WEST, link
@@ -318,6 +319,39 @@ def build_workload(params, seed):
     return run, scenario
 
 
+# The testbench derives every later step from the eight step-0
+# configurations and streams it right after the previous window, so the
+# gap to the next F1 varies with the frame count and is drawn wide. Every
+# region starts afresh at each swap, so the windows stay checked.
+SWEEP_WINDOW = 40
+SWEEP_GAP = (140, 300)
+SWEEP_DRIVE_START = 30
+SWEEP_DRIVE_LENGTH = 4
+
+
+def build_sweep(params, seed):
+    run = Run("sweep", params, seed)
+    base = [sweep_design(run.rng, params, run.ident(r)) for r in range(REGIONS)]
+    for r, design in enumerate(base):
+        run.config(design, r)
+
+    scenario = Scenario(params, "sweep", run.user_word())
+    gap = FIRST
+    for step in range(sweep_length(params)):
+        for r in range(REGIONS):
+            scenario.load(r, sweep_step(base[r], params, step))
+        # The last value holds through most of the next window. Its bits are
+        # 1 three times in four, so that a crossbar choice stuck at 0 on a
+        # wire that carries user_in is seen in most steps.
+        drive = [run.user_word() for _ in range(SWEEP_DRIVE_LENGTH)]
+        drive[-1] |= run.user_word()
+        scenario.swap(0xFF, gap, SWEEP_WINDOW, drive, name=f"step {step}", drive_start=SWEEP_DRIVE_START,
+                      marked=False)
+        gap = SWEEP_GAP
+    scenario.end((TAIL, TAIL))
+    return run, scenario
+
+
 BUILDERS = {
     "load": build_load,
     "traffic": build_traffic,
@@ -326,4 +360,5 @@ BUILDERS = {
     "cfg_reset": build_cfg_reset,
     "fabric_reset": build_fabric_reset,
     "workload": build_workload,
+    "sweep": build_sweep,
 }

@@ -25,11 +25,12 @@ class ScenarioError(Exception):
 
 
 class Swap:
-    def __init__(self, mask, gap, length, drive, compiled, running, release_visible, name):
+    def __init__(self, mask, gap, length, drive, drive_start, compiled, running, release_visible, name):
         self.mask = mask
         self.gap = gap
         self.length = length
         self.drive = list(drive)
+        self.drive_start = drive_start
         self.compiled = compiled
         self.running = running
         self.release_visible = release_visible
@@ -87,17 +88,20 @@ class Scenario:
     def load(self, region, config):
         self.shadow[region] = config
 
-    def swap(self, mask, gap, length, drive=(), release_visible=False, name=""):
+    def swap(self, mask, gap, length, drive=(), release_visible=False, name="", drive_start=DRIVE_START,
+             marked=True):
         compiled = {}
         for r in range(REGIONS):
             if mask >> r & 1:
                 if self.shadow[r] is None:
                     raise ScenarioError(f"{self.name}: region {r} swapped with an empty shadow plane")
                 compiled[r] = self.compiled(self.shadow[r])
-        if drive and DRIVE_START + len(drive) + 2 > length - PRE:
+        if drive and drive_start + len(drive) + 2 > length - PRE:
             raise ScenarioError(f"{self.name}: window {name} too short for its drive")
-        running = sorted(r for r in compiled if r in self.running)
-        self.events.append(Swap(mask, gap, length, drive, compiled, running, release_visible, name))
+
+        # Marker checks only apply to designs that hold the marker link
+        running = sorted(r for r in compiled if r in self.running) if marked else []
+        self.events.append(Swap(mask, gap, length, drive, drive_start, compiled, running, release_visible, name))
         self.running |= set(compiled)
 
     def fabric_reset(self, gap, hold, in_window=False):
@@ -161,7 +165,7 @@ class Scenario:
                         for r, compiled in event.compiled.items():
                             events[s].setdefault(clamp + offset, []).append((s, r, step, compiled))
                     for t, value in enumerate(event.drive):
-                        user_in[s, clamp + DRIVE_START + t:] = int_to_bits(value)
+                        user_in[s, clamp + event.drive_start + t:] = int_to_bits(value)
                 elif entry[0] == "reset":
                     for n in range(entry[2], entry[3]):
                         resets.setdefault(n, []).append(s)
@@ -235,7 +239,7 @@ class Scenario:
             self._check_release(event, clamps)
         entries = [(bits_to_int(checked[t]), bits_to_int(expected[t])) for t in range(length)]
         coverage = float(checked.mean())
-        return ("window", entries, list(event.drive), coverage)
+        return ("window", entries, list(event.drive), coverage, event.drive_start)
 
     def _check_locates(self, event, clamps, checked, expected):
         rows = PRE + LOCATE_ROWS
@@ -307,8 +311,8 @@ def write_records(path, records, header):
             word(record[1], record[2])
             word(0, record[3])
         elif kind == "window":
-            entries, drive = record[1], record[2]
-            word(RECORD_WINDOW << 88, (len(drive) << 64) | (DRIVE_START << 32) | len(entries))
+            entries, drive, start = record[1], record[2], record[4]
+            word(RECORD_WINDOW << 88, (len(drive) << 64) | (start << 32) | len(entries))
             for mask, value in entries:
                 word(mask, value)
             for value in drive:
