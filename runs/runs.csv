@@ -2,4 +2,7 @@ run,level,channel_width,stage_reached,fabric_clk_wns_ps,fabric_clk_tns_ps,cfg_cl
 tile-w64-place,tile,64,detailed placement,64.4,0,469.6,-0.5 (no tree),not routed,not routed,5843 die,7149b06,trial-placement.rst
 fabric-w64-place,fabric,64,detailed placement,87.1,0,135.6,not run,trial GR 1.1% over capacity,not routed,63154 die,8544f80,trial-placement.rst
 tile-w80-place,tile,80,detailed placement,1.2,0,471.3,-0.6 (no tree),not routed,not routed,6389 die,9c12c8c,trial-placement.rst
-tile-w80-route,tile,80,routed and filled with views,68.0,0,384.1,5.6 (FF),none,0,6390 die,a986fb4 and working tree,tile-routing.rst
+tile-w80-route,tile,80,routed and filled with views,68.0,0,384.1,5.6 (FF),none,0,6390 die,ceaaff5,tile-routing.rst
+tile-w80-barred,tile,80,routed; whole sign-off failed gatesim and ir,61.7 (sign-off; both clocks),0,see fabric_clk,4.3 (FF sign-off),none,0,6390 die,4f3b115,signoff-runs.rst
+fabric-w80-route,fabric,80,routed with GDS,85.2,0,123.6,8.4 (FF),none,0,68212 die,7568528,fabric-routing.rst
+tile-w80-grid,tile,80,routed with wider M5 straps,80.5,0,373.4,6.0 (FF),none,0,6390 die,f7c21c9,signoff-runs.rst
