@@ -38,12 +38,12 @@ bits        1,776   1,824   2,000   2,048   2,096
 Clocks and resets
 -----------------
 
-===============  ======================  ===============  ============
-Port             Func period             Shift period     Reset
-===============  ======================  ===============  ============
-``fabric_clk``   1.16257 ns (860.16 MHz)  10 ns           ``fabric_rst_n``
-``cfg_clk``      2.0 ns (500 MHz)         10 ns           ``cfg_rst_n``
-===============  ======================  ===============  ============
+================  =========================  ============  ================
+Port              Func period                Shift period  Reset
+================  =========================  ============  ================
+``fabric_clk``    1.16257 ns (860.16 MHz)    10 ns         ``fabric_rst_n``
+``cfg_clk``       2.0 ns (500 MHz)           10 ns         ``cfg_rst_n``
+================  =========================  ============  ================
 
 The two clocks are asynchronous to each other. Each reset is active low and
 may be asserted and released at any time, without regard to its clock.
@@ -57,32 +57,32 @@ Fabric ports
 
 All ports sample and launch on the rising edge of their clock.
 
-================  ===  =====  ==============  ==========================================
-Port              Dir  Width  Clock           Function
-================  ===  =====  ==============  ==========================================
-``fabric_clk``    in   1                      fabric clock
-``cfg_clk``       in   1                      configuration clock
-``fabric_rst_n``  in   1      async           fabric reset, active low
-``cfg_rst_n``     in   1      async           configuration reset, active low
-``s_axis_tvalid`` in   1      ``cfg_clk``     frame valid
-``s_axis_tready`` out  1      ``cfg_clk``     frame ready
-``s_axis_tdata``  in   128    ``cfg_clk``     frame payload
-``s_axis_tdest``  in   8      ``cfg_clk``     region ``[7:5]`` and slot ``[4:0]``
-``s_axis_tuser``  in   32     ``cfg_clk``     CRC-32 of the frame
-``reg_req``       in   1      ``cfg_clk``     register request
-``reg_we``        in   1      ``cfg_clk``     write when 1, read when 0
-``reg_addr``      in   8      ``cfg_clk``     byte address
-``reg_wdata``     in   32     ``cfg_clk``     write data
-``reg_ack``       out  1      ``cfg_clk``     register acknowledge
-``reg_err``       out  1      ``cfg_clk``     error, valid while ``reg_ack`` is 1
-``reg_rdata``     out  32     ``cfg_clk``     read data, valid while ``reg_ack`` is 1
-``user_in``       in   96     ``fabric_clk``  user inputs to the boundary links
-``user_out``      out  96     ``fabric_clk``  user outputs from the boundary links
-``scan_en``       in   1      both            scan shift enable
-``test_mode``     in   1      both            test mode
-``scan_in``       in   16     both            scan chain inputs
-``scan_out``      out  16     both            scan chain outputs, 0 unless ``test_mode``
-================  ===  =====  ==============  ==========================================
+=================  ===  =====  ==============  ==========================================
+Port               Dir  Width  Clock           Function
+=================  ===  =====  ==============  ==========================================
+``fabric_clk``     in   1                      fabric clock
+``cfg_clk``        in   1                      configuration clock
+``fabric_rst_n``   in   1      async           fabric reset, active low
+``cfg_rst_n``      in   1      async           configuration reset, active low
+``s_axis_tvalid``  in   1      ``cfg_clk``     frame valid
+``s_axis_tready``  out  1      ``cfg_clk``     frame ready
+``s_axis_tdata``   in   128    ``cfg_clk``     frame payload
+``s_axis_tdest``   in   8      ``cfg_clk``     region ``[7:5]`` and slot ``[4:0]``
+``s_axis_tuser``   in   32     ``cfg_clk``     CRC-32 of the frame
+``reg_req``        in   1      ``cfg_clk``     register request
+``reg_we``         in   1      ``cfg_clk``     write when 1, read when 0
+``reg_addr``       in   8      ``cfg_clk``     byte address
+``reg_wdata``      in   32     ``cfg_clk``     write data
+``reg_ack``        out  1      ``cfg_clk``     register acknowledge
+``reg_err``        out  1      ``cfg_clk``     error, valid while ``reg_ack`` is 1
+``reg_rdata``      out  32     ``cfg_clk``     read data, valid while ``reg_ack`` is 1
+``user_in``        in   96     ``fabric_clk``  user inputs to the boundary links
+``user_out``       out  96     ``fabric_clk``  user outputs from the boundary links
+``scan_en``        in   1      both            scan shift enable
+``test_mode``      in   1      both            test mode
+``scan_in``        in   16     both            scan chain inputs
+``scan_out``       out  16     both            scan chain outputs, 0 unless ``test_mode``
+=================  ===  =====  ==============  ==========================================
 
 In functional operation ``scan_en`` and ``test_mode`` must be 0.
 ``reg_rdata`` and ``reg_err`` are 0 while ``reg_ack`` is 0.
@@ -134,14 +134,14 @@ edge of ``cfg_clk`` where ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
 ``s_axis_tdata``, ``s_axis_tdest`` and ``s_axis_tuser`` must be stable while
 ``s_axis_tvalid`` is 1 and ``s_axis_tready`` is 0, as AXI4-Stream requires.
 
-==================  ===========  =====================================
-Field               Bits         Meaning
-==================  ===========  =====================================
-region              tdest[7:5]   region 0 to 7
-slot                tdest[4:0]   frame slot, 0 to ``NSLOTS`` - 1
-payload             tdata[127:0] frame bits 127 to 0
-check               tuser[31:0]  CRC-32 of tdest and tdata
-==================  ===========  =====================================
+==================  ============  =====================================
+Field               Bits          Meaning
+==================  ============  =====================================
+region              tdest[7:5]    region 0 to 7
+slot                tdest[4:0]    frame slot, 0 to ``NSLOTS`` - 1
+payload             tdata[127:0]  frame bits 127 to 0
+check               tuser[31:0]   CRC-32 of tdest and tdata
+==================  ============  =====================================
 
 ``s_axis_tready`` is 1 except in these cases:
 
@@ -216,26 +216,26 @@ Addresses are byte addresses of 32-bit registers. An address that is not
 in the table, or not a multiple of 4, completes with ``reg_err`` = 1, read
 data 0 and no effect. A write to a read-only register does the same.
 
-=======  ==============  ======  =============================================
-Address  Name            Access  Contents
-=======  ==============  ======  =============================================
-0x00     ``PARAMS``      RO      ``[7:0]`` ``W``, ``[12:8]`` ``NSLOTS``, rest 0
-0x04     ``STATUS``      RO      ``[0]`` fabric domain in reset, ``[1]`` swap
-                                 handshake not yet closed, ``[15:8]`` drop
-                                 flags, rest 0
-0x08     ``SWAP``        WO      write ``[7:0]`` region mask: start a swap;
-                                 reads return 0
-0x0C     ``DROP``        RW1C    ``[7:0]`` drop flags; write 1 to clear a flag
-0x10     ``CRC_ERRORS``  RC      frames dropped for a CRC mismatch; any write
-                                 clears
-0x14     ``ADDR_ERRORS`` RC      frames dropped for a slot out of range; any
-                                 write clears
-0x18     ``FRAMES``      RC      frames written to a shadow plane; any write
-                                 clears
-0x20     ``REGION_ID0``  RO      ``[15:0]`` region 0 identifier
-0x24 to  ``REGION_ID1``  RO      regions 1 to 7, at 0x20 + 4 r
+=======  ===============  ======  =============================================
+Address  Name             Access  Contents
+=======  ===============  ======  =============================================
+0x00     ``PARAMS``       RO      ``[7:0]`` ``W``, ``[12:8]`` ``NSLOTS``, rest 0
+0x04     ``STATUS``       RO      ``[0]`` fabric domain in reset, ``[1]`` swap
+                                  handshake not yet closed, ``[15:8]`` drop
+                                  flags, rest 0
+0x08     ``SWAP``         WO      write ``[7:0]`` region mask: start a swap;
+                                  reads return 0
+0x0C     ``DROP``         RW1C    ``[7:0]`` drop flags; write 1 to clear a flag
+0x10     ``CRC_ERRORS``   RC      frames dropped for a CRC mismatch; any write
+                                  clears
+0x14     ``ADDR_ERRORS``  RC      frames dropped for a slot out of range; any
+                                  write clears
+0x18     ``FRAMES``       RC      frames written to a shadow plane; any write
+                                  clears
+0x20     ``REGION_ID0``   RO      ``[15:0]`` region 0 identifier
+0x24 to  ``REGION_ID1``   RO      regions 1 to 7, at 0x20 + 4 r
 0x3C     to ``7``
-=======  ==============  ======  =============================================
+=======  ===============  ======  =============================================
 
 ``SWAP`` is write-only, so a read of it is a normal read that returns 0.
 ``STATUS[1]`` is 1 while the internal swap request or its synchronised

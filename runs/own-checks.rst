@@ -6,18 +6,18 @@ its wider M5 straps (commit f7c21c9) and the top routed on that tile's
 views. Each check has a self-test that fails on a
 committed bad input.
 
-========================  =====================================  =========================
-Check (make target)       Result                                 Self-test
-========================  =====================================  =========================
-``flat-timing``           pass in func and shift at SS and FF    ``test-flat-timing``
-``scan-shift-tile``       8 chains of 540 to 558 flops shifted   ``test-scan-shift-tile``
-``scan-shift-fabric``     16 chains of 2,167 to 2,318 flops      ``test-scan-shift-fabric``
-``four-state``            every control output known after the   ``test-four-state``
+========================  ======================================  =========================
+Check (make target)       Result                                  Self-test
+========================  ======================================  =========================
+``flat-timing``           pass in func and shift at SS and FF     ``test-flat-timing``
+``scan-shift-tile``       8 chains of 540 to 558 flops shifted    ``test-scan-shift-tile``
+``scan-shift-fabric``     16 chains of 2,167 to 2,318 flops       ``test-scan-shift-fabric``
+``four-state``            every control output known after the    ``test-four-state``
                           reset, on RTL and netlists
-``check-targets``         fails: tile utilisation 60.6%          ``test-check-targets``
-``ir-budget``             sums below 3% at 1.25 times the virus ``test-ir-budget``
-``check-barred-*``        no barred cell at either level         ``test-check-barred``
-========================  =====================================  =========================
+``check-targets``         fails: tile utilisation 60.6%           ``test-check-targets``
+``ir-budget``             both rails under 3% at 1.25 times       ``test-ir-budget``
+``check-barred-tile``     no barred cell at either level          ``test-check-barred``
+========================  ======================================  =========================
 
 Flat timing
 -----------

@@ -43,7 +43,7 @@ where the buffered channel wires and the switch multiplexers draw the most
 current (``build/checks_final/ir/tile_VSS.png``). Two changes to the M5
 straps were tried in a side build:
 
-==========================================  ==================================
+==========================================  ==========================================
 Change                                      Result
 ==========================================  ==========================================
 M5 straps at half the pitch (2.7 um)        global route one track over on M4 in the
