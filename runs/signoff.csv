@@ -4,16 +4,16 @@ tile,bench_clamp_cycles_shortest,3
 tile,bench_cycles_per_frame,1
 tile,bench_swap_ack_cycles,18.92
 tile,bench_virus_start_ns,374.632
-tile,cell_area_um2,3608.49
+tile,cell_area_um2,3634.5
 tile,core_area_um2,6039.88
 tile,die_area_um2,6390.15
 tile,excepted_endpoints,8448
 tile,exceptions,12
-tile,hold_slack_ns,0.004252
+tile,hold_slack_ns,0.006013
 tile,max_delays_ns,1.74
 tile,period_ns,1.16257
-tile,power_mw,8.42757
-tile,setup_slack_ns,0.061693
+tile,power_mw,8.72306
+tile,setup_slack_ns,0.085051
 tile,synth_cells,21544
 tile,timed_endpoints,17754
-tile,wire_length_um,164434
+tile,wire_length_um,169417
