@@ -44,10 +44,10 @@ loses no hold inside the tiles here.
 Floorplan targets
 -----------------
 
-The top passes every target: SLVT is 23.3% of its cells, the channels
+The top passes every target: SLVT is 23.0% of its cells, the channels
 between tiles are 9.882 um and the spine 9.720 um, the north row is in R0
 and the south row in MX, pins are on their sides and signals stay on M2 to
-M7. The tile's outline is 1.601:1 and its SLVT share 3.5%, but its
+M7. The tile's outline is 1.601:1 and its SLVT share 2.4%, but its
 utilisation is 60.6% against the check's 53.5% to 58%, because repair,
 the tree and 2,371 hold buffers (mostly on scan paths from a flop's QN
 straight into the next SI) added six points over the 54% of the
