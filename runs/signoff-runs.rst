@@ -54,6 +54,29 @@ M5 straps nearly twice as wide (0.216 um)   routes clean, setup +80.5 ps, hold
 
 The wider straps are now the tile's grid (``flow/tile/pdn.tcl``).
 
+Tile, third run
+---------------
+
+With the wider M5 straps the whole run of the tile gave::
+
+    SIGNOFF PASS tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    ir      drop/VDD 0.37629 % (at most 0.6), drop/VSS 0.35786 %
+    mutants 29 of 30 caught over all modules, 20 of 20 in control logic
+
+=========================  ==========  ==========  ==========
+Figure                     second run  third run   limit
+=========================  ==========  ==========  ==========
+setup slack                +61.7 ps    +85.1 ps    0
+hold slack                 +4.3 ps     +6.0 ps     0
+drop, VDD                  0.612%      0.376%      0.6%
+drop, VSS                  0.693%      0.358%      0.6%
+power on the virus (TT)    8.43 mW     8.72 mW
+placed cells               24,645      24,855
+=========================  ==========  ==========  ==========
+
+Its figures are in ``runs/signoff.csv``. The run used the bench with the
+sweep run, so its gate-level runs cover the sweep too.
+
 Top, first run
 --------------
 
