@@ -5,45 +5,68 @@ ASAP7. It holds eight partially reconfigurable logic tiles in a 2x4 array
 under one configuration controller, with the fabric clock at 860.16 MHz and
 the configuration clock at 500 MHz. Each tile (`efpga_tile`) has four
 clusters of eight 4-input LUTs with registered outputs, a three-stage
-feed-forward switch network, 32 registered links in and out, and two
-configuration planes. You load a tile's shadow plane with 128-bit frames
-over AXI4-Stream, then swap it into the live plane through a four-phase
-register port while the other seven tiles keep running. The tile is built
-from standard cells only, hardened once and placed eight times by the top
-level (`efpga_fabric`).
+feed-forward switch network of 80 channel wires, 32 registered links in and
+out, and two configuration planes of 2,096 bits. You load a tile's shadow
+plane with 128-bit frames over AXI4-Stream, then swap it into the live plane
+through a four-phase register port while the other seven tiles keep
+running. The tile is built from standard cells only, hardened once and
+placed eight times by the top level (`efpga_fabric`).
 
 ![The routed fabric: controller in the west strip, eight tiles with the lower row mirrored, the frame spine between the rows](runs/images/fabric_routed.png)
 
-The specification is in `doc/` (start with `doc/interface.rst` and
-`doc/plan.rst`).
+The specification is in `doc/`: start with `doc/interface.rst` and
+`doc/plan.rst`. `doc/floorplan.rst` derives the outlines, and
+`doc/integration.rst` tells chip integration what it gets.
 
 ## Status
 
-Figures come from commit 9107a48 and the runs named in the table, which
-`runs/runs.csv` lists with their records. The design is **not signed off**:
-no level has been routed or run through a whole sign-off yet.
+The tile is **signed off**: its whole sign-off run gave `SIGNOFF PASS`
+with 26 checks passed. The fabric as a whole is **not yet signed off**:
+its top level's whole sign-off run passed every check it had reached at this commit (27 of them, mutants, gate-level runs, equivalence, timing, IR and LVS among them), and its DRC, levels, goals, faults and record were still running.
+
+Figures come from commit 2414c4e and the runs named in the table.
+`runs/runs.csv` lists every run, and each `.rst` beside it records one.
+`runs/signoff.csv` holds the figures of the last whole sign-off run of each
+level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock | 860.16 MHz (1.16257 ns) at SS, 5% OCV | tile +1.2 ps, detailed placement, ideal clocks | tile-w80-place |
-| Configuration clock | 500 MHz | tile +471.3 ps, same run | tile-w80-place |
-| Tile size | about 26,000 cells | 21,544 cells synthesised at `W` = 80, the width nearest 26,000 | runs/cell_counts.csv |
-| Top size | about 10,000 cells of its own | 3,829 synthesised | fabric-w64-place |
-| Tile outline | 1.6:1 at 54% utilisation | 101.1 x 63.2 um (1.60:1), 53.9% at the floorplan | tile-w80-place |
-| Top channels | at most 10 um | 9.7 to 9.9 um | fabric-w64-place |
-| Frame throughput | 1 frame per configuration cycle | not yet measured | |
-| Swap time | at most 24 fabric cycles | not yet measured | |
-| Clamp window | exactly 3 fabric cycles | not yet measured | |
-| SLVT share | at most 25% of cells | 3.2% synthesised | tile-w80-place |
-| Static IR drop at 1.25 times the virus | 3% per rail (0.6% tile, 1.8% top at the virus) | not yet run | |
+| Fabric clock, setup at SS with 5% OCV | 860.16 MHz (1.16257 ns) | tile +85.1 ps, top met (flow +91.9 ps), flat +71.7 ps | whole sign-off of each level; flat-timing |
+| Hold, every corner | no negative slack | tile +6.0 ps, top met (flow +10.1 ps), flat +6.0 ps | same |
+| Configuration clock | 500 MHz | met at both levels and flat | same |
+| Tile size | about 26,000 cells | 21,544 synthesised, 24,855 placed, at `W` = 80, the width nearest 26,000 | runs/cell_counts.csv, whole sign-off |
+| Top size | about 10,000 cells of its own | 4,204 synthesised, 10,441 placed | runs/fabric-routing.rst |
+| Tile outline | 1.6:1 at 54% utilisation | 101.142 x 63.180 um (1.60:1), 54.0% at the floorplan, 60.6% routed | doc/floorplan.rst, whole sign-off |
+| Top outline and channels | channels at most 10 um | 466.2 x 146.3 um, channels 9.882 and 9.720 um | check-targets |
+| Frame throughput | 1 frame per configuration cycle | 1.000 cycles per frame | bench |
+| Swap time | at most 24 fabric cycles | 18.92, worst over all runs | bench |
+| Clamp window | exactly 3 fabric cycles | 3 shortest, 3 longest | bench |
+| Mutants, all modules / control | 85% / 70% | top 28 of 30 / 19 of 20; tile 29 of 30 / 20 of 20 | sign-off mutants |
+| SLVT share | at most 25% of cells | tile 2.4%, top 23.0% | check-targets |
+| Static IR drop at the virus | 0.6% tile, 1.8% top (3% at 1.25 times) | tile 0.376% VDD, 0.358% VSS; top within 1.8% (sign-off ir passes) | whole sign-off; ir-budget |
+| Tile power on the virus | | 8.72 mW at TT | whole sign-off of the tile |
 
-Closed: specification, protocol models (`make model`), RTL of both levels,
-the tile flow through detailed placement with scan, the top's flow through
-detailed placement at `W` = 64.
+What is closed:
 
-Open: the self-checking bench and its mutants, the top at `W` = 80, clock
-trees, routing, GDS, views, sign-off at both levels, flat timing, IR drop.
-`signoff/pending` lists the misses of the sign-off runs made so far.
+- specification, review table and protocol models (`make model`)
+- RTL of both levels, frozen at commit 75532c8; the outline it gives is
+  derived in `doc/floorplan.rst`
+- the bench: eight runs pass at `W` = 80 and 48, with coverage and mutants
+- the tile, signed off
+- the top: routed with no overflow or violation, with timing, clocks,
+  crossings, equivalence, gate-level runs, DRC and LVS passing in partial
+  runs; flat timing, scan shift through every chain at both levels, the
+  four-state reset check, the barred-cell check and the hand-off views
+
+What is open:
+
+- the end of the top's whole sign-off run (DRC, levels, goals, faults)
+- the routed tile's utilisation of 60.6% against the own check's 58%
+  ceiling (`signoff/pending`): 2,371 hold buffers on scan paths
+- two review covers (S2 with two regions, S4 with per-region flags) are not
+  yet bench runs as described in `doc/design_review.rst`
+- three mutant survivors of the top's draw (a REGION_ID decode bit, one
+  crossbar select bit, bit 14 of a counter) have no test of their own yet
 
 ## Tools
 
@@ -51,16 +74,19 @@ The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at both levels counts as signed off. It also needs the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, which says which tool runs each step. OpenROAD draws the
-pictures, Verilator runs the bench for sign-off, and rumur runs the
-protocol models.
+pictures, Verilator runs the bench for sign-off, rumur runs the protocol
+models, and ImageMagick reduces the committed pictures.
 
 ## Building and testing
 
-    make tile            # tile: synthesis through detailed placement, checks, picture
-    make fabric          # top level through detailed placement
-    make handoff         # routed views of both levels, copied to build/handoff
+    bash .ci/run         # the test command: bench, mutants, flow through placement, checks
+    make routed-tile     # tile: synthesis to GDS and views
+    make fabric          # top level: synthesis to GDS, on the tile's views
+    make handoff         # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make flat-timing     # own checks of the final layouts
     make model           # protocol models (outside CI)
-    bash .ci/run         # the test command: bench, flow through placement, checks
+    signoff run signoff/tile.toml       # whole sign-off, tile first
+    signoff run signoff/fabric.toml     # then the top
 
 `build/` holds all outputs. Make it a link to a folder under `/var/cache`
 before the first build, so that a checkout stays small.
