@@ -6,3 +6,5 @@ tile-w80-route,tile,80,routed and filled with views,68.0,0,384.1,5.6 (FF),none,0
 tile-w80-barred,tile,80,routed; whole sign-off failed gatesim and ir,61.7 (sign-off; both clocks),0,see fabric_clk,4.3 (FF sign-off),none,0,6390 die,4f3b115,signoff-runs.rst
 fabric-w80-route,fabric,80,routed with GDS,85.2,0,123.6,8.4 (FF),none,0,68212 die,7568528,fabric-routing.rst
 tile-w80-grid,tile,80,routed with wider M5 straps,80.5,0,373.4,6.0 (FF),none,0,6390 die,f7c21c9,signoff-runs.rst
+tile-signoff-pass,tile,80,whole sign-off PASS,85.1 (sign-off; both clocks),0,see fabric_clk,6.0 (sign-off),none,0,6390 die,f7c21c9,signoff-runs.rst
+fabric-signoff-2,fabric,80,whole sign-off: 29 passed; faults configuration error,87.0 (sign-off; both clocks),0,see fabric_clk,9.8 (sign-off),none,0,68229 die,0841daa,signoff-runs.rst

@@ -100,3 +100,36 @@ With both changes a run of crossings, equiv and rtl passed; rtl rests on
 random cycles for 140 of 4,235 compare points, the drop and error counters.
 
 Not reached in that run: drc, levels, goals, faults, mutants and record.
+
+Top, second run
+---------------
+
+On the top rebuilt over the signed-off tile, with the scan inputs held and
+the ingest's reset path listed, the whole run of the top passed 29
+checks, DRC over 141 of its 705 windows among them, and stopped on one
+configuration error::
+
+    SIGNOFF FAIL fabric (not signed off): 29 passed; failed: faults
+    ERROR faults  each [[fault]] needs a name, or a patch, of its own
+    levels   1 of 1 items passed (the tile's run says PASS on this GDS and RTL)
+    goals    4 of 4 items passed
+    mutants  2 of 2 items passed
+
+=========================  ==========  ==========
+Figure                     top         limit
+=========================  ==========  ==========
+setup slack                +87.0 ps    0
+hold slack                 +9.8 ps     0
+drop, VDD                  1.089%      1.8%
+drop, VSS                  1.116%      1.8%
+power on the virus (TT)    75.75 mW
+=========================  ==========  ==========
+
+The two faults of ``signoff/fabric.toml`` shared one patch, so each now
+has a name. With the tile's 0.376% and 0.358%, the drops add to 1.83% and
+1.84% at 1.25 times the virus power, within 3% (``make ir-budget``). The
+maps are ``runs/images/ir_tile_*.png`` and ``runs/images/ir_fabric_*.png``,
+reduced from ``build/checks_final/ir``. The tile's hot spots are the
+switch-network band across its middle and the south edge rows; the worst
+clock cell of the tile drops 2.4 mV, at a leaf buffer by the south edge.
+The top's are the tiles' supply pins in columns 1 and 2.

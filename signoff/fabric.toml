@@ -90,9 +90,11 @@ from_ns = "virus_start_ns"
 # A swap sequence one cycle longer clamps a running region for four cycles,
 # which the bench and the clamp goal must both refuse
 [[fault]]
+name = "longer_clamp_bench"
 patch = "tests/faults/longer_clamp.patch"
 fails = "bench"
 
 [[fault]]
+name = "longer_clamp_goals"
 patch = "tests/faults/longer_clamp.patch"
 fails = "goals"
