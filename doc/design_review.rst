@@ -47,8 +47,7 @@ Plan review
      - Bench run ``traffic`` (a region loaded beside a running one,
        clamp values checked at the neighbour and ``user_out``). Sign-off
        ``gatesim`` from random and all-ones starts. Result: ``traffic`` passes;
-       gate-level runs pass from random starts and are open from all ones
-       (``signoff/pending``).
+       gate-level runs pass at both levels from random and all-ones starts.
    * - R3
      - Goals judged on the workload run alone let a 26-cycle acknowledge or
        a four-cycle clamp in another run pass.
@@ -56,8 +55,11 @@ Plan review
      - The limits bound the figures over all runs, and the bench fails any
        clamp window of a running region other than three cycles.
      - Sign-off ``goals`` and ``bench``, and a ``[[fault]]`` that lengthens
-       the swap sequence by one cycle. Result: on a copy with that fault
-       ``traffic`` and ``all`` fail with clamp windows of 4.
+       the swap sequence by one cycle. Result: the sign-off faults check
+       catches the fault in the bench; it refuses ``goals`` as a fault's
+       check, which stays open as a ``tool:`` row, and on a copy with the
+       fault the bench prints ``clamp_cycles_longest`` 4 against the goal's
+       3.
    * - R4
      - The size check allows 1.5 times ``cells``, twice the estimate, so a
        tile three times the plan would pass.
@@ -154,8 +156,8 @@ Plan review
        gated by ``test_mode``, the raw-reset crossings are listed for each
        mode, and the tile's own constraints split the link period.
      - Sign-off ``sdc``, ``constrained`` and ``crossings`` in both modes
-       at both levels, and the flat timing script. Result: all pass at the tile; flat timing
-       passes in both modes.
+       at both levels, and the flat timing script. Result: all pass at both
+       levels; flat timing passes in both modes.
    * - R14
      - A registered ``s_axis_tready`` stays high for up to one edge after
        ``cfg_rst_n`` falls, and the source retires a lost frame.
@@ -173,8 +175,9 @@ Plan review
        pad, and the drop limit split as 0.6% for the tile and 1.8% for the
        top at the virus power.
      - The top's IR run with the bump map as sources, and IR maps of both
-       levels. Result: the top drops 1.08% (VDD) and 1.11% (VSS) of its
-       1.8%.
+       levels. Result: the top drops 1.09% (VDD) and 1.12% (VSS) of its
+       1.8%, and the two levels add to 1.84% at 1.25 times the virus
+       power.
    * - R16
      - The critical-path estimate left out about 200 ps of real loads.
      - minor

@@ -133,3 +133,13 @@ reduced from ``build/checks_final/ir``. The tile's hot spots are the
 switch-network band across its middle and the south edge rows; the worst
 clock cell of the tile drops 2.4 mV, at a leaf buffer by the south edge.
 The top's are the tiles' supply pins in columns 1 and 2.
+
+Run on their own, the named faults gave::
+
+    longer_clamp_bench  caught by bench:run/test=load: BENCH FAIL all regions:
+                        clamp and release of the swap found 0 times
+    longer_clamp_goals  error: fails = 'goals' is not a check that can catch a fault
+
+The second is a limit of the sign-off command, and stays in
+``signoff/pending`` as a ``tool:`` row. The bench run on a copy with the
+same patch prints ``clamp_cycles_longest 4``, which the goal bounds at 3.

@@ -21,18 +21,21 @@ The specification is in `doc/`: start with `doc/interface.rst` and
 ## Status
 
 The tile is **signed off**: its whole sign-off run gave `SIGNOFF PASS`
-with 26 checks passed. The fabric as a whole is **not yet signed off**:
-its top level's whole sign-off run passed every check it had reached at this commit (27 of them, mutants, gate-level runs, equivalence, timing, IR and LVS among them), and its DRC, levels, goals, faults and record were still running.
+with 26 checks passed. The fabric as a whole is **not yet signed off**: the
+top's whole run passed 29 checks, DRC, LVS, timing, IR, mutants, levels and
+goals among them, and stopped on a configuration error of its two faults,
+which shared one patch and now have names of their own
+(`runs/signoff-runs.rst`). Run again on their own, the bench fault is caught, and the command refuses `goals` as a check that catches a fault, which stays open as a `tool:` row in `signoff/pending`; the bench shows the longer clamp, and the goal bounds it.
 
-Figures come from commit 2414c4e and the runs named in the table.
+Figures come from commit @COMMIT@ and the runs named in the table.
 `runs/runs.csv` lists every run, and each `.rst` beside it records one.
 `runs/signoff.csv` holds the figures of the last whole sign-off run of each
 level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, setup at SS with 5% OCV | 860.16 MHz (1.16257 ns) | tile +85.1 ps, top met (flow +91.9 ps), flat +71.7 ps | whole sign-off of each level; flat-timing |
-| Hold, every corner | no negative slack | tile +6.0 ps, top met (flow +10.1 ps), flat +6.0 ps | same |
+| Fabric clock, setup at SS with 5% OCV | 860.16 MHz (1.16257 ns) | tile +85.1 ps, top +87.0 ps, flat +71.7 ps | whole sign-off of each level; flat-timing |
+| Hold, every corner | no negative slack | tile +6.0 ps, top +9.8 ps, flat +6.0 ps | same |
 | Configuration clock | 500 MHz | met at both levels and flat | same |
 | Tile size | about 26,000 cells | 21,544 synthesised, 24,855 placed, at `W` = 80, the width nearest 26,000 | runs/cell_counts.csv, whole sign-off |
 | Top size | about 10,000 cells of its own | 4,204 synthesised, 10,441 placed | runs/fabric-routing.rst |
@@ -43,8 +46,8 @@ level.
 | Clamp window | exactly 3 fabric cycles | 3 shortest, 3 longest | bench |
 | Mutants, all modules / control | 85% / 70% | top 28 of 30 / 19 of 20; tile 29 of 30 / 20 of 20 | sign-off mutants |
 | SLVT share | at most 25% of cells | tile 2.4%, top 23.0% | check-targets |
-| Static IR drop at the virus | 0.6% tile, 1.8% top (3% at 1.25 times) | tile 0.376% VDD, 0.358% VSS; top within 1.8% (sign-off ir passes) | whole sign-off; ir-budget |
-| Tile power on the virus | | 8.72 mW at TT | whole sign-off of the tile |
+| Static IR drop at the virus | 0.6% tile, 1.8% top (3% at 1.25 times) | tile 0.376% VDD, 0.358% VSS; top 1.089% VDD, 1.116% VSS; 1.84% summed at 1.25 times | whole sign-off; ir-budget |
+| Power on the virus | | tile 8.72 mW, whole fabric 75.75 mW, at TT | whole sign-off of each level |
 
 What is closed:
 
@@ -53,14 +56,15 @@ What is closed:
   derived in `doc/floorplan.rst`
 - the bench: eight runs pass at `W` = 80 and 48, with coverage and mutants
 - the tile, signed off
-- the top: routed with no overflow or violation, with timing, clocks,
-  crossings, equivalence, gate-level runs, DRC and LVS passing in partial
-  runs; flat timing, scan shift through every chain at both levels, the
-  four-state reset check, the barred-cell check and the hand-off views
+- the top: routed with no overflow or violation, 29 checks of its whole
+  sign-off run passing; flat timing, scan shift through every chain at both
+  levels, the four-state reset check, the barred-cell check, the IR budget
+  and the hand-off views
 
 What is open:
 
-- the end of the top's whole sign-off run (DRC, levels, goals, faults)
+- a whole sign-off run of the top with the faults named apart; with the
+  `tool:` row for the goals fault its best verdict is `SIGNOFF OPEN`
 - the routed tile's utilisation of 60.6% against the own check's 58%
   ceiling (`signoff/pending`): 2,371 hold buffers on scan paths
 - two review covers (S2 with two regions, S4 with per-region flags) are not
