@@ -27,7 +27,7 @@ goals among them, and stopped on a configuration error of its two faults,
 which shared one patch and now have names of their own
 (`runs/signoff-runs.rst`). Run again on their own, the bench fault is caught, and the command refuses `goals` as a check that catches a fault, which stays open as a `tool:` row in `signoff/pending`; the bench shows the longer clamp, and the goal bounds it.
 
-Figures come from commit @COMMIT@ and the runs named in the table.
+Figures come from commit 4bba876 and the runs named in the table.
 `runs/runs.csv` lists every run, and each `.rst` beside it records one.
 `runs/signoff.csv` holds the figures of the last whole sign-off run of each
 level.
