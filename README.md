@@ -38,7 +38,7 @@ level.
 | Hold, every corner | no negative slack | tile +6.0 ps, top +9.8 ps, flat +6.0 ps | same |
 | Configuration clock | 500 MHz | met at both levels and flat | same |
 | Tile size | about 26,000 cells | 21,544 synthesised, 24,855 placed, at `W` = 80, the width nearest 26,000 | runs/cell_counts.csv, whole sign-off |
-| Top size | about 10,000 cells of its own | 4,204 synthesised, 10,441 placed | runs/fabric-routing.rst |
+| Top size | about 10,000 cells of its own | 3,995 synthesised, 10,441 placed. The whole fabric (about 218,000 planned): 176,274 synthesised, 209,281 placed | whole sign-off of the top |
 | Tile outline | 1.6:1 at 54% utilisation | 101.142 x 63.180 um (1.60:1), 54.0% at the floorplan, 60.6% routed | doc/floorplan.rst, whole sign-off |
 | Top outline and channels | channels at most 10 um | 466.2 x 146.3 um, channels 9.882 and 9.720 um | check-targets |
 | Frame throughput | 1 frame per configuration cycle | 1.000 cycles per frame | bench |
