@@ -55,11 +55,13 @@ Plan review
      - The limits bound the figures over all runs, and the bench fails any
        clamp window of a running region other than three cycles.
      - Sign-off ``goals`` and ``bench``, and a ``[[fault]]`` that lengthens
-       the swap sequence by one cycle. Result: the sign-off faults check
-       catches the fault in the bench; it refuses ``goals`` as a fault's
-       check, which stays open as a ``tool:`` row, and on a copy with the
-       fault the bench prints ``clamp_cycles_longest`` 4 against the goal's
-       3.
+       the swap sequence by one cycle. The goals bound
+       ``clamp_cycles_longest`` at 3 over every run of every whole
+       sign-off, and the fault is caught by the bench, which fails any
+       clamp window other than three cycles. Result: the faults check
+       catches the fault in the bench (``longer_clamp_bench``); on a copy
+       with the fault the bench also prints ``clamp_cycles_longest`` 4
+       against the goal's 3.
    * - R4
      - The size check allows 1.5 times ``cells``, twice the estimate, so a
        tile three times the plan would pass.

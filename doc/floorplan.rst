@@ -36,7 +36,10 @@ utilisation at the     53.9%               54.0%
 floorplan
 =====================  ==================  ==================
 
-The outline is frozen with the RTL. The check in
+The outline is frozen with the RTL. Its die area of 6,390.15 um2 is a
+sign-off goal on ``die_area_um2`` in ``signoff/tile.limits.toml``, bounded
+from 6,330 to 6,400 um2, so a tile that grows past the frozen outline fails
+sign-off. The check in
 ``scripts/check_floorplan.tcl`` holds the placed tile to the ratio and to
 a utilisation from 53.5% to 58%, which leaves room for the buffers that
 repair and the clock tree add after the floorplan.

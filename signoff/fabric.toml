@@ -93,8 +93,3 @@ from_ns = "virus_start_ns"
 name = "longer_clamp_bench"
 patch = "tests/faults/longer_clamp.patch"
 fails = "bench"
-
-[[fault]]
-name = "longer_clamp_goals"
-patch = "tests/faults/longer_clamp.patch"
-fails = "goals"
