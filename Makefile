@@ -1,6 +1,7 @@
 # Lithophone-EFPGA build
 
 include tools/tools.mk
+include flow/stamp.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -40,14 +41,6 @@ TILE_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_
 # The stock flow on the tile
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk \
   $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(TILE_DONT_USE)' FILL_CELLS='$(TILE_FILL_CELLS)'
-
-# A stage runs again only when the content of its inputs, or its settings,
-# change: its stamp holds their hash and is rewritten only when that differs
-define stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
-endef
 
 .PRECIOUS: $(TILE_STAMPS)/views-%
 
@@ -101,7 +94,7 @@ $(TILE_STAMPS)/detail-place: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_RESULTS)/2_
   flow/tile/report.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/detail-place
+$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_RESULTS)/3_place.def &: $(TILE_STAMPS)/detail-place
 	$(TILE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/report.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=report_detail_place
 
@@ -193,9 +186,12 @@ TILE_VIEWS := $(TILE)/views
 TILE_CORNERS := slow typical fast
 views-tile: $(TILE_VIEWS)/efpga_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/efpga_tile_$(corner).lib)
 
-$(TILE_VIEWS)/efpga_tile_views.sdc: $(TILE_SDC)
+$(TILE_STAMPS)/view-constraints: $(TILE_SDC) FORCE
+	$(call stamp)
+
+$(TILE_VIEWS)/efpga_tile_views.sdc: $(TILE_STAMPS)/view-constraints
 	mkdir -p $(@D)
-	grep -v -e set_driving_cell -e set_timing_derate $< > $@
+	grep -v -e set_driving_cell -e set_timing_derate $(TILE_SDC) > $@
 
 $(TILE_STAMPS)/views-%: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/efpga_tile_views.sdc flow/tile/views.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(PNR_CMD))
@@ -232,11 +228,19 @@ test-check-floorplan: $(TILE_RESULTS)/$(TILE_STAGE).odb
 picture-tile: $(TILE)/tile_placed.png
 picture-routed-tile: $(TILE)/tile_routed.png
 
-$(TILE)/tile_placed.png: $(TILE_RESULTS)/3_place.odb flow/tile/picture.tcl
-	openroad -no_init -exit -no_splash flow/tile/picture.tcl 2>&1 | tail -n 3
+$(TILE_STAMPS)/picture-placed: $(TILE_RESULTS)/3_place.def flow/tile/picture.tcl FORCE
+	$(call stamp,$(OPENROAD_VERSION))
 
-$(TILE)/tile_routed.png: $(TILE_RESULTS)/6_final.def flow/tile/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ openroad -no_init -exit -no_splash flow/tile/picture.tcl 2>&1 | tail -n 3
+$(TILE_STAMPS)/picture-routed: $(TILE_RESULTS)/6_final.def flow/tile/picture.tcl FORCE
+	$(call stamp,$(OPENROAD_VERSION))
+
+$(TILE)/tile_placed.png: $(TILE_STAMPS)/picture-placed
+	PICTURE_DEF=$(TILE_RESULTS)/3_place.def PICTURE_PNG=$@ \
+	  openroad -no_init -exit -no_splash flow/tile/picture.tcl 2>&1 | tail -n 3
+
+$(TILE)/tile_routed.png: $(TILE_STAMPS)/picture-routed
+	PICTURE_DEF=$(TILE_RESULTS)/6_final.def PICTURE_PNG=$@ \
+	  openroad -no_init -exit -no_splash flow/tile/picture.tcl 2>&1 | tail -n 3
 
 # Equivalence of the last placed netlist with the RTL, scan outputs aside
 equiv-tile: $(TILE)/equiv/$(TILE_STAGE)/report.json
@@ -266,28 +270,8 @@ clean-tile:
 # Top level, and the project's own checks
 include flow/fabric/fabric.mk
 
-# Hand-off views of both levels. The top is laid out in a second make, which
-# finds the routed tile's views that the first one wrote.
-HANDOFF := build/handoff
-FABRIC_RESULTS_LOCAL := build/fabric/orfs/results/asap7/fabric/base
-FABRIC_VIEWS_LOCAL := build/fabric/views
-
-handoff:
-	$(MAKE) --no-print-directory routed-tile check-barred-tile
-	$(MAKE) --no-print-directory fabric-views check-barred-fabric
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/tile $(HANDOFF)/fabric
-	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/tile/efpga_tile.gds
-	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/tile/efpga_tile.v
-	cp $(TILE_VIEWS)/efpga_tile.lef $(TILE_VIEWS)/efpga_tile_*.lib $(TILE_VIEWS)/efpga_tile_*.spef $(HANDOFF)/tile/
-	cp constraints/tile_func.sdc constraints/tile_shift.sdc $(HANDOFF)/tile/
-	cp $(FABRIC_RESULTS_LOCAL)/6_final.gds $(HANDOFF)/fabric/efpga_fabric.gds
-	cp $(FABRIC_RESULTS_LOCAL)/6_final.v $(HANDOFF)/fabric/efpga_fabric.v
-	cp $(FABRIC_VIEWS_LOCAL)/efpga_fabric.lef $(FABRIC_VIEWS_LOCAL)/efpga_fabric_*.lib \
-	  $(FABRIC_VIEWS_LOCAL)/efpga_fabric_*.spef $(HANDOFF)/fabric/
-	cp constraints/fabric_func.sdc constraints/fabric_shift.sdc $(HANDOFF)/fabric/
-	@echo "Hand-off views in $(HANDOFF):"
-	@cd $(HANDOFF) && for file in */*; do printf '  %-36s %10s bytes\n' $$file $$(stat -c %s $$file); done
+# Hand-off views of both levels
+include flow/handoff.mk
 
 include scripts/checks.mk
 include scripts/ci.mk

@@ -4,47 +4,136 @@ Integration notes
 The fabric is delivered as one hardened block, ``efpga_fabric``, that holds
 its eight tiles. You place it beside the network-on-chip with its west edge
 facing it, and connect the user I/O on its north edge to the DSP subsystem.
+The block is 466.236 x 146.340 um at ``W`` = 80.
 
 Hand-off views
 --------------
 
 ``make handoff`` lays out both levels where they are out of date, writes
-their views and copies them to ``build/handoff/tile`` and
-``build/handoff/fabric``, then lists the files. The tile is routed and its
-views are written before the top is laid out, because the top is built on
-them. None of the views is committed, so you rebuild them from the commit
-that you integrate.
+their views, and copies them to ``build/handoff/tile`` and
+``build/handoff/fabric``. It then draws the IR maps into
+``build/handoff/ir``, writes the manifest ``build/handoff/SHA256SUMS`` and
+lists every file with its size. The tile is routed and its views are
+written before the top is laid out, because the top is built on them. None
+of the views is committed, so you rebuild them from the commit that you
+integrate.
 
-==========================  ==================================  ==========================================
-View                        Files                               Built by
-==========================  ==================================  ==========================================
-GDS                         ``efpga_tile.gds``,                 ``make final-tile``, ``make fabric-final``
-                            ``efpga_fabric.gds``
-LEF abstract                ``efpga_tile.lef``,                 ``make views-tile``, ``make fabric-views``
-                            ``efpga_fabric.lef``
-Liberty, SS, TT and FF      ``efpga_tile_slow.lib`` and so on   ``make views-tile``, ``make fabric-views``
-netlist                     ``efpga_tile.v``,                   ``make final-tile``, ``make fabric-final``
-                            ``efpga_fabric.v``
-SPEF, each corner           ``efpga_tile_slow.spef`` and so on  ``make views-tile``, ``make fabric-views``
-SDC, functional and shift   ``tile_func.sdc``,                  copied from ``constraints/``
-                            ``fabric_shift.sdc`` and so on
-==========================  ==================================  ==========================================
+=============================  ===========================================  =========================================
+View                           Files                                        Use
+=============================  ===========================================  =========================================
+routed database                ``efpga_tile.odb``, ``efpga_fabric.odb``     reopen the final layout in OpenROAD for
+                                                                            reports, extraction or an ECO
+routed DEF                     ``efpga_tile.def``, ``efpga_fabric.def``     the same layout for tools that read DEF,
+                                                                            and the supply straps that bumps land on
+GDS                            ``efpga_tile.gds``, ``efpga_fabric.gds``     chip assembly, DRC and LVS
+netlist                        ``efpga_tile.v``, ``efpga_fabric.v``         LVS, gate-level simulation, flat timing
+LEF abstract                   ``efpga_tile.lef``, ``efpga_fabric.lef``     placing and routing the block in the chip
+Liberty, slow, typical, fast   ``efpga_fabric_slow.lib`` and so on          chip-level timing and synthesis
+SPEF, each corner              ``efpga_fabric_slow.spef`` and so on         flat timing with the netlist
+SDC, functional and shift      ``fabric_func.sdc``, ``fabric_shift.sdc``,   the constraints that each level was built
+                               ``tile_func.sdc``, ``tile_shift.sdc``        and signed off with
+power virus                    ``fabric/efpga_fabric_virus.txt``            the virus for a loader, see `Power virus`_
+IR maps                        ``ir/tile_VDD.png`` and so on,               static drop at the virus load, see
+                               ``ir/figures.txt``, ``ir/hot_spots.txt``     `IR drop at the virus load`_
+manifest                       ``SHA256SUMS``                               check a copy with ``sha256sum -c``
+=============================  ===========================================  =========================================
+
+The corners are those of the ASAP7 libraries: slow is SS at 0.63 V and
+100 C, typical is TT at 0.70 V and 25 C, and fast is FF at 0.77 V and 0 C.
+ASAP7 gives one set of extraction rules, so the SPEF files of the three
+corners carry the same parasitics.
 
 The fabric's GDS contains the routed tile's layout, placed eight times. Its
-netlist instantiates ``efpga_tile`` eight times, so read it
-together with the tile's netlist.
-
-Use the fabric's own Liberty views for the chip's timing. They are written
-from the fabric's routed database with each tile as its own routed view,
-and each corner is written in a session of its own. The views of both
-levels are written from the functional constraints without their input
-driving cells and their 5% derate, so apply your own derate to their arcs.
-The models leave out the ``set_max_delay`` exceptions that use ``-through``
-or ``-to``, so the paths that those exceptions relax read tighter in the
+netlist instantiates ``efpga_tile`` eight times, so read it together with
+the tile's netlist and SPEF. Use the fabric's own Liberty views for the
+chip's timing. They are written from the fabric's routed database with each
+tile as its own routed view, one corner a session. The views of both levels
+are written from the functional constraints without their input driving
+cells and their 5% derate, so apply your own derate to their arcs. The
+models leave out the ``set_max_delay`` exceptions that use ``-through`` or
+``-to``, so the paths that those exceptions relax read tighter in the
 models than in the layout.
 
-``make handoff`` stops if a netlist of either level holds a cell that the
-layout may not use (``make check-barred-tile``, ``make check-barred-fabric``).
+``make handoff`` stops when a file is missing or empty, when a netlist of
+either level holds a cell that the layout may not use
+(``make check-barred-tile``, ``make check-barred-fabric``), and when the
+virus file differs from what the testbench sends. The IR maps are drawn
+from the sign-off runs in ``build/signoff/tile`` and ``build/signoff/fabric``
+(``IR_TILE_OUT``, ``IR_FABRIC_OUT``), and the hand-off stops if either run
+read another layout than the one it copies, so you run sign-off of both
+levels before you hand off. ``make handoff-copy`` does the copy alone, without
+the layout steps. It takes the views as the build holds them, so run it on
+its own only after ``make routed-tile`` and ``make fabric-views``. Set
+``HANDOFF`` to write to another folder.
+
+The tile as the top sees it
+---------------------------
+
+The tile is 101.142 x 63.180 um. The top places it in two rows of four,
+the north row in R0 and the south row in MX, so that both rows' south edges
+face the frame spine.
+
+======  =====  ====  =============================================================
+Edge    Layer  Pins  Signals
+======  =====  ====  =============================================================
+south   M5     191   ``frame_data`` (128), ``frame_index`` (5), ``frame_valid``,
+                     ``iso_clamp``, ``swap_load``, ``flop_init``, ``region_id``
+                     (16), both clocks and resets, ``scan_en``, ``test_mode``,
+                     ``scan_in`` (8), ``scan_out`` (8), ``link_in_s``,
+                     ``link_out_s``
+north   M5     16    ``link_in_n``, ``link_out_n``
+east    M4     16    ``link_in_e``, ``link_out_e``
+west    M4     16    ``link_in_w``, ``link_out_w``
+======  =====  ====  =============================================================
+
+The tile's supply pins are its M6 straps: 12 of VDD and 12 of VSS,
+horizontal, 0.288 um wide at a 5.4 um pitch, running from x = 1.08 to
+100.062 um with each VSS strap 0.096 um below its VDD strap. The top's M7
+straps (0.544 um, one VDD and one VSS in every 5.4 um) cross them and land
+on them with V6 vias. Nothing of the tile's grid reaches its edge, and the
+tile routes its signals on M2 to M6.
+
+The top's pins and power
+------------------------
+
+======  =====  ====  =============================================================
+Edge    Layer  Pins  Signals
+======  =====  ====  =============================================================
+west    M4     284   both clocks and resets, ``s_axis_*`` (170), ``reg_*`` (76),
+                     ``scan_en``, ``test_mode``, ``scan_in`` (16), ``scan_out`` (16)
+north   M5     192   ``user_in`` (96), ``user_out`` (96)
+======  =====  ====  =============================================================
+
+The top routes signals up to M7. Its grid adds M8 straps (1.6 um wide,
+10 um pitch per supply) and vertical M9 straps (1.6 um wide) in pairs every
+10 um, with VDD 2.5 um west of each bump column and VSS 2.5 um east of it,
+so every pad covers two straps of its own supply.
+
+Note that the LEF abstract obstructs every layer over the whole block and
+gives as VDD and VSS pins only the ends of the straps at the east and west
+edges. Take the landing of the bumps on the M9 straps from the DEF and the
+table below, not from the abstract.
+
+Bumps
+~~~~~
+
+The chip must provide 27 bumps on a 50 um grid with 16 um pads, VDD and
+VSS as a checkerboard, over the M9 straps. The positions below are bump
+centres from the fabric's lower left corner. They are the ones in
+``signoff/fabric_bumps.toml``, which ``flow/fabric/bumps.tcl`` writes from
+the power grid and which the IR check feeds at three points on each strap
+under a pad.
+
+========  ====  ====  =====  =====  =====  =====  =====  =====  =====
+y (um)    x 22  72    122    172    222    272    322    372    422
+========  ====  ====  =====  =====  =====  =====  =====  =====  =====
+118       VDD   VSS   VDD    VSS    VDD    VSS    VDD    VSS    VDD
+68        VSS   VDD   VSS    VDD    VSS    VDD    VSS    VDD    VSS
+18        VDD   VSS   VDD    VSS    VDD    VSS    VDD    VSS    VDD
+========  ====  ====  =====  =====  =====  =====  =====  =====  =====
+
+That is 14 VDD and 13 VSS bumps. ``make fabric-bumps`` reports every tile
+under one pad of each supply.
 
 Clocks and resets
 -----------------
@@ -52,44 +141,165 @@ Clocks and resets
 =================  =========================================================
 Signal             What the chip must provide
 =================  =========================================================
-``fabric_clk``     860.16 MHz, seven times the 122.88 MS/s sample rate
-``cfg_clk``        500 MHz, asynchronous to ``fabric_clk``
-``fabric_rst_n``   active low, any length, synchronised inside
-``cfg_rst_n``      active low, any length, synchronised inside
+``fabric_clk``     860.16 MHz (1.16257 ns), seven times the 122.88 MS/s
+                   sample rate, and 100 MHz in scan shift
+``cfg_clk``        500 MHz (2.0 ns), and 100 MHz in scan shift
+``fabric_rst_n``   active low, asserted and released at any time,
+                   synchronised inside
+``cfg_rst_n``      active low, asserted and released at any time,
+                   synchronised inside
 ``scan_en``        0 in functional mode
 ``test_mode``      0 in functional mode
 =================  =========================================================
 
+The two clocks are asynchronous to each other in functional mode. The
+fabric assumes no phase or frequency relation between them, because every
+crossing is synchronised inside. The constraints take a setup uncertainty
+of 34.88 ps on ``fabric_clk`` and 60 ps on ``cfg_clk``, and a hold
+uncertainty of 8 ps on both. In scan shift both clocks run at 10 ns with a
+setup uncertainty of 300 ps.
+
 After ``cfg_rst_n`` rises, wait for ``s_axis_tready`` to rise before the
-first register access (see :doc:`interface`).
+first register access (see :doc:`interface`). The fabric domain is out of
+reset once ``STATUS[0]`` reads 0.
 
 Port budgets
 ------------
 
-The constraints in ``constraints/fabric_func.sdc`` assume these budgets,
-counted from the mean clock arrival at the fabric's registers.
+The constraints in ``constraints/fabric_func.sdc`` and the port settings in
+``signoff/fabric.limits.toml`` assume these budgets, counted from the mean
+clock arrival at the fabric's registers. Every input is driven by a
+``BUFx2_ASAP7_75t_L``, and every output drives 5 fF, except ``user_out``
+at 10 fF.
 
-===================================  ================  ===================
-Ports                                Clock             Input and output
-===================================  ================  ===================
-``s_axis_*``, ``reg_*``              ``cfg_clk``       800 ps each way
-``user_in``, ``user_out``            ``fabric_clk``    580 ps each way
-scan ports, in ``shift`` mode        both at 100 MHz   4 ns each way
-===================================  ================  ===================
+=====================================  ==============  =======================  ======================
+Ports                                  Clock           Input delay, max / min   Output delay, max / min
+=====================================  ==============  =======================  ======================
+``s_axis_*``, ``reg_*``                ``cfg_clk``     800 / 0 ps               800 / 0 ps
+``user_in``, ``user_out``              ``fabric_clk``  580 / 0 ps               580 / 0 ps
+``scan_*`` in functional mode          the chain's     half the period          half the period
+every port in ``shift`` mode           both at 10 ns   4 / 0 ns                 4 / 0 ns
+=====================================  ==============  =======================  ======================
 
-Power
------
-
-The fabric expects bumps at a 50 um pitch over its whole area, VDD and VSS
-alternating, on M9. It routes signals up to M7 and uses M8 and M9 for its
-own grid. The static drop budget is 1.8% at the top level and 0.6% in each
-tile at the power-virus load, which is 3% at 1.25 times that load.
+Scan chains 0 to 7 are on ``fabric_clk`` and 8 to 15 on ``cfg_clk``. In
+functional mode sign-off gives the resets and test controls half of the
+clock period each way, and the constraints bound each reset port into its
+synchroniser at 1,160 ps.
 
 Reconfiguration
 ---------------
 
-A region is reloaded by streaming its frames and writing its bit to
-``SWAP``. Frames for other regions may stream before and after the swap,
-not during it. The configuration that toggles every LUT and flop in all
-eight regions is the power virus, which the model writes with
-``python3 model/generate.py``.
+A region is reloaded by streaming its ``NSLOTS`` frames (17 at ``W`` = 80)
+and writing its bit to ``SWAP``. Frames for other regions may stream before
+and after the swap, not during it. The frame format, the registers and the
+swap sequence are in :doc:`interface`.
+
+Power virus
+-----------
+
+The power virus is the configuration that makes every LUT flop, channel
+wire and link of the fabric toggle on every fabric edge. The testbench loads
+it in its ``workload`` run, and sign-off takes the
+activity of that run for its power and IR checks. Every region gets the
+same kind of configuration:
+
+==================  ==========================================================
+Element             Setting
+==================  ==========================================================
+LUTs (32)           table 0x5555 with all four inputs on the LUT's own flop,
+                    so every flop inverts on every fabric edge
+switch network      stage 0 selects only LUT flops, so all 80 channel wires
+                    carry a toggling flop. Stages 1 and 2 are drawn at
+                    random.
+links (32)          every ``link_out`` shows a LUT flop, so every link and
+                    every ``user_out`` bit toggles on every fabric edge
+clamp values        drawn at random
+initial values      drawn at random, with north link 0 showing 1 at the
+                    release
+region identifier   0xF100 + region
+==================  ==========================================================
+
+The random draws come from the model's fixed seed, so the configuration is
+the same on every generation. ``user_in`` is held at 0.
+
+The virus is loaded in three parts:
+
+1. ``STATUS`` is read until bit 0 is 0, so the fabric domain is out of
+   reset.
+2. Eight packets of 17 frames, one a region, load every shadow plane at one
+   frame per ``cfg_clk`` cycle (136 frames, 272 ns).
+3. ``SWAP`` is written with 0xFF. All eight regions are clamped on the same
+   fabric edge F1 and released on F4, and the virus toggles from F4 on.
+
+The bench then streams 1,000 more frames at full rate into the shadow
+planes while the virus runs. They go round every slot of every region and
+slot 0 of region 0 once more, each the complement of the frame before, so
+every slot takes the complement of its last contents on every pass. The
+rewrite keeps the frame path and the shadow planes switching without
+touching the live planes. After it the shadow planes hold these patterns,
+so you must load a configuration again before the next swap. ``FRAMES``
+reads 1,136 at the end.
+
+In the sign-off runs of both levels (``tile-signoff-pass`` and
+``fabric-signoff-2`` in ``runs/runs.csv``) the release F4 falls at 374.632 ns
+(``virus_start_ns``), and the power and IR checks count the activity from
+there to the end of the run at 2,638.15 ns.
+
+Replaying it
+~~~~~~~~~~~~
+
+``fabric/efpga_fabric_virus.txt`` holds the virus as a loader sends it. It
+is ``tests/cases/w80/workload.loader.txt``, which ``python3 model/generate.py``
+writes beside the bench's vectors. Lines that begin with ``#`` are comments,
+the first of them naming the generator, and every other line is one step,
+with its fields in hexadecimal:
+
+===================================  ==========================================================
+Step                                 Action
+===================================  ==========================================================
+``read ADDRESS MASK VALUE``          read the register until its data AND ``MASK`` equals
+                                     ``VALUE``
+``beat TDEST TDATA TUSER TLAST``     send one AXI4-Stream beat with ``s_axis_tdest``,
+                                     ``s_axis_tdata`` and ``s_axis_tuser`` and wait for
+                                     ``s_axis_tready``
+``write ADDRESS DATA``               write the register and check that ``reg_err`` is 0
+===================================  ==========================================================
+
+Take the steps in order, after both resets and once ``s_axis_tready`` has
+risen, with the clocks at their functional frequencies. The file holds
+1,138 steps: the ``STATUS`` poll, 136 load beats, the ``SWAP`` write and the
+1,000 rewrite beats. ``TLAST`` is 1 on the last beat of each region's
+packet and on the last rewrite beat. The fabric has no ``tlast`` port, so
+the field only frames the packets for a loader such as a DMA engine. To
+load the virus without the rewrite activity, stop after the ``write``
+step.
+
+``make check-virus-loader`` compares the file with what the bench sends
+in its ``workload`` run: the register addresses, swap mask and frame count
+of the bench source, and the frames of ``tests/cases/w80/workload.frames.hex``
+in the order the run pushes them. It reports the first step that differs.
+``make test-virus-loader`` runs it on a copy with one frame changed
+(``tests/cases/virus_loader_changed.patch``) and expects it to fail there,
+and ``python3 -m unittest discover -s model`` compares the file with the
+model's own steps.
+
+IR drop at the virus load
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The maps show the static drop that the whole sign-off runs computed at the
+virus load, at the typical corner and 0.70 V: ``tile-signoff-pass`` for the
+tile and ``fabric-signoff-2`` for the top (``runs/runs.csv``). The power is
+that of the whole level, and the top counts each tile at the power of the
+tile's own run. Positions are in um from the level's lower left corner.
+
+=======  ====  =======  ======  =======  ==========  ========================================
+Level    Rail  Drop mV  Drop %  Limit %  Power mW    Worst node
+=======  ====  =======  ======  =======  ==========  ========================================
+tile     VDD   2.63     0.376   0.6      8.72        ``rebuffer2058`` at 63.5, 33.8
+tile     VSS   2.50     0.358   0.6      8.72        ``rebuffer2122`` at 52.7, 33.5
+fabric   VDD   7.62     1.089   1.8      75.75       over ``u_tile_1`` at 191.6, 106.7
+fabric   VSS   7.81     1.116   1.8      75.75       over ``u_tile_6`` at 302.6, 34.1
+=======  ====  =======  ======  =======  ==========  ========================================
+
+The two levels' drops add, and ``make ir-budget`` holds their sum at
+1.25 times the virus power to 3% of the supply.

@@ -11,8 +11,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from efpga_model.params import WIDTHS, Params  # noqa: E402
 from efpga_model.runs import BUILDERS  # noqa: E402
 from efpga_model.scenario import write_records  # noqa: E402
+from efpga_model.virus import LoaderError, check_loader, write_loader  # noqa: E402
 
 COMMAND = "python3 model/generate.py"
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 SEED = 1
 
 # Both ends of the range, the upper one being the chosen width; the others on request
@@ -29,12 +31,33 @@ def write_frames(path, run, header):
     return len(lines) - len(header)
 
 
+def run_check_loader(path, params, cases):
+    frames = os.path.relpath(os.path.join(cases, f"w{params.W}", "workload.frames.hex"))
+    bench = os.path.relpath(os.path.join(ROOT, "tb", "efpga_tb.sv"))
+    print(f"check_loader: {path} against {frames} and the workload run of {bench}", flush=True)
+    try:
+        steps = check_loader(path, frames, bench, params)
+    except LoaderError as error:
+        print(f"check_loader: FAIL  {error}", flush=True)
+        return 1
+    print(f"check_loader: pass  all {steps} steps are what the bench sends", flush=True)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--width", type=int, action="append", choices=WIDTHS)
     parser.add_argument("--run", action="append", choices=sorted(BUILDERS))
+    parser.add_argument("--check-loader", metavar="FILE",
+                        help="compare a loader file with what the testbench sends in its workload run")
     args = parser.parse_args()
+
+    if args.check_loader:
+        widths = args.width or [CHECKED_WIDTHS[-1]]
+        if len(widths) != 1:
+            parser.error("--check-loader takes one --width")
+        sys.exit(run_check_loader(args.check_loader, Params(widths[0]), args.out))
 
     for width in args.width or CHECKED_WIDTHS:
         params = Params(width)
@@ -50,6 +73,9 @@ def main():
                                                  "Then {tuser, tdest, tdata} per frame."])
             words = write_records(os.path.join(folder, f"{name}.records.hex"), records,
                                   header + ["192-bit records: user_in, gaps and swap windows."])
+            if name == "workload":
+                steps = write_loader(os.path.join(folder, "workload.loader.txt"), run, scenario, params, header)
+                print(f"W={width} {name}: {steps} loader steps", flush=True)
             if len(stats) > 8:
                 shares = [share for _, share in stats]
                 checked = f"{len(stats)} windows, least {min(shares):.0%}, mean {sum(shares) / len(shares):.0%}"

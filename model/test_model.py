@@ -209,5 +209,59 @@ class FabricTest(unittest.TestCase):
             scenario.swap(0x01, (10, 10), 24)
 
 
+class VirusLoaderTest(unittest.TestCase):
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+
+    def paths(self, width):
+        cases = os.path.join(self.root, "tests", "cases", f"w{width}")
+        return (os.path.join(cases, "workload.loader.txt"), os.path.join(cases, "workload.frames.hex"),
+                os.path.join(self.root, "tb", "efpga_tb.sv"))
+
+    def test_file_is_what_the_bench_sends(self):
+        from efpga_model.virus import check_loader
+        for width in (48, 80):
+            params = Params(width)
+            steps = check_loader(*self.paths(width), params)
+            self.assertEqual(steps, 1 + 8 * params.NSLOTS + 1 + 1000)
+
+    def test_file_is_what_the_model_writes(self):
+        from efpga_model.runs import BUILDERS
+        from efpga_model.virus import loader_steps, read_loader
+        for width in (48, 80):
+            params = Params(width)
+            run, scenario = BUILDERS["workload"](params, 1)
+            load, swap, rewrite = loader_steps(run, scenario, params)
+            found = [step for _, step in read_loader(self.paths(width)[0])]
+            self.assertEqual(found, load + swap + rewrite)
+            self.assertEqual([step[4] for step in load[1:] if step[4]], [1] * 8)
+            self.assertEqual(swap, [("write", 0x08, 0xFF)])
+
+    def test_changed_frame_fails(self):
+        import tempfile
+        from efpga_model.virus import LoaderError, check_loader
+        loader, frames, bench = self.paths(80)
+        with open(loader) as handle:
+            original = handle.read().splitlines(True)
+        lines = list(original)
+        beats = [n for n, line in enumerate(lines) if line.startswith("beat ")]
+        # Change a rewrite frame and give it the CRC of its new payload
+        number = beats[600]
+        _, dest, data, _, last = lines[number].split()
+        data = int(data, 16) ^ (1 << 5)
+        lines[number] = f"beat {dest} {data:032x} {frame_crc(int(dest, 16), data):08x} {last}\n"
+        with tempfile.TemporaryDirectory() as folder:
+            changed = os.path.join(folder, "changed.txt")
+            with open(changed, "w") as handle:
+                handle.write("".join(lines))
+            with self.assertRaisesRegex(LoaderError, rf"step 603 \(line {number + 1}\) is 'beat {dest} "):
+                check_loader(changed, frames, bench, Params(80))
+
+            # Drop the last beat
+            with open(changed, "w") as handle:
+                handle.write("".join(line for n, line in enumerate(original) if n != beats[-1]))
+            with self.assertRaisesRegex(LoaderError, "has 1137 steps, the bench sends 1138"):
+                check_loader(changed, frames, bench, Params(80))
+
+
 if __name__ == "__main__":
     unittest.main()

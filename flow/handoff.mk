@@ -1,0 +1,111 @@
+# Hand-off of both levels
+
+.PHONY: handoff handoff-copy check-virus-loader test-virus-loader
+
+HANDOFF ?= build/handoff
+HANDOFF_TEST := build/handoff_test
+HANDOFF_WIDTH := $(shell sed -n 's/^`define EFPGA_CHANNEL_WIDTH \([0-9][0-9]*\)$$/\1/p' rtl/efpga_pkg.sv)
+VIRUS_LOADER := tests/cases/w$(HANDOFF_WIDTH)/workload.loader.txt
+
+# Lay out both levels where they are out of date, then copy. The top is laid
+# out in a second make, which finds the routed tile's views that the first
+# one wrote.
+handoff:
+	$(MAKE) --no-print-directory routed-tile check-barred-tile
+	$(MAKE) --no-print-directory fabric-views check-barred-fabric
+	$(MAKE) --no-print-directory handoff-copy
+
+# Files of one level: routed database and DEF, GDS, netlist, abstract,
+# Liberty and SPEF at every corner, and the constraints of both modes
+handoff_files = $(addprefix $(HANDOFF)/$(1)/efpga_$(1),.odb .def .gds .v .lef \
+  $(foreach corner,$(2),_$(corner).lib _$(corner).spef)) $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc
+
+HANDOFF_FILES = $(call handoff_files,tile,$(TILE_CORNERS)) $(call handoff_files,fabric,$(FABRIC_CORNERS)) \
+  $(HANDOFF)/fabric/efpga_fabric_virus.txt \
+  $(addprefix $(HANDOFF)/ir/,tile_VDD.png tile_VSS.png fabric_VDD.png fabric_VSS.png hot_spots.txt figures.txt)
+
+define handoff_level
+	cp $(2)/6_final.odb $(HANDOFF)/$(1)/efpga_$(1).odb
+	cp $(2)/6_final.def $(HANDOFF)/$(1)/efpga_$(1).def
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/efpga_$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/efpga_$(1).v
+	cp $(3)/efpga_$(1).lef $(foreach corner,$(4),$(3)/efpga_$(1)_$(corner).lib $(3)/efpga_$(1)_$(corner).spef) \
+	  $(HANDOFF)/$(1)/
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+endef
+
+# One line a rail from a sign-off run's report: its drop, the worst node and
+# the power. A rail whose text does not parse stops the hand-off.
+HANDOFF_RAILS_JQ = def need(value; what): if value == null then error("\($$run)/report.json has no \(what)") \
+  else value end; \
+  need(.checks.power.figures.power_mw.value; "power figure") as $$power \
+  | [need(.checks.ir.items; "ir check")[] | select(.name | startswith("drop/"))] as $$rails \
+  | if ($$rails | length) == 0 then error("\($$run): the ir check names no rail") else $$rails[] end \
+  | (first(.text | capture("^(?<pct>[0-9.]+) % \\(at most (?<limit>[0-9.]+)\\), (?<mv>[0-9.]+) mV at (?<where>.+)$$")) \
+     // error("\($$run): cannot read the drop \(.text)")) as $$drop \
+  | [$$level, .name[5:], $$drop.mv, $$drop.pct, $$drop.limit, ($$power * 1000 | round / 1000), .status, $$drop.where] | @tsv
+
+# The run behind the figures: its verdict, workload and the layout it read
+HANDOFF_RUN_JQ = def need(value; what): if value == null then error("\($$run)/report.json has no \(what)") \
+  else value end; \
+  "\($$level): \($$run), sign-off \(need(.version; "version")), verdict \(need(.verdict; "verdict"))", \
+  "  power \(need(.checks.power.items | map(select(.name == "total")) | first; "power total").text)", \
+  (need(.checks.power.notes; "power notes")[] | "  \(.)"), \
+  (need(.checks.ir.notes; "ir notes")[] | "  \(.)"), \
+  (need(.inputs | to_entries | map(select(.key | endswith("/6_final.def"))) | first; "layout") \
+   | "  layout \(.key), sha256 \(.value)")
+
+handoff_rails = jq -r --arg level $(1) --arg run $(2) '$(HANDOFF_RAILS_JQ)' $(2)/report.json
+handoff_run = jq -r --arg level $(1) --arg run $(2) '$(HANDOFF_RUN_JQ)' $(2)/report.json
+
+# Copy what the build holds now, so run it on its own only once the views
+# are current
+handoff-copy: check-virus-loader
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tile $(HANDOFF)/fabric $(HANDOFF)/ir
+
+# Copy the layouts and views
+	$(call handoff_level,tile,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_CORNERS))
+	$(call handoff_level,fabric,$(FABRIC_RESULTS),$(FABRIC_VIEWS),$(FABRIC_CORNERS))
+	cp $(VIRUS_LOADER) $(HANDOFF)/fabric/efpga_fabric_virus.txt
+
+# Draw the drop maps at the virus load, which fails if either sign-off run
+# read another layout than the one copied above
+	$(call ir_report,maps,$(IR_TILE_OUT),$(IR_FABRIC_OUT)) --liberty $(IR_LIBERTY) --out $(HANDOFF)/ir
+	@echo "handoff: figures of the maps in $(HANDOFF)/ir/figures.txt"
+	@printf '%s\n\n' "Static IR drop at the power-virus load, from the sign-off runs below" > $(HANDOFF)/ir/figures.txt
+	@{ printf '%s\t' level rail 'drop mV' 'drop %' 'limit %' 'power mW' 'ir check'; echo 'worst node'; \
+	  $(call handoff_rails,tile,$(IR_TILE_OUT)); $(call handoff_rails,fabric,$(IR_FABRIC_OUT)); } \
+	  | column -t -s $$'\t' >> $(HANDOFF)/ir/figures.txt
+	@{ echo; echo "The power is that of the whole level. The top counts each tile at the power of the tile's own run."; \
+	  echo "The maps are tile_VDD.png, tile_VSS.png, fabric_VDD.png and fabric_VSS.png, and hot_spots.txt lists their worst nodes."; \
+	  echo; \
+	  $(call handoff_run,tile,$(IR_TILE_OUT)); $(call handoff_run,fabric,$(IR_FABRIC_OUT)); } >> $(HANDOFF)/ir/figures.txt
+	cat $(HANDOFF)/ir/figures.txt
+
+# Fail on any file that is missing or empty, then write the manifest
+	@missing=0; \
+	for file in $(HANDOFF_FILES); do \
+	  if [ ! -s $$file ]; then echo "handoff: FAIL  $$file is missing or empty"; missing=1; fi; \
+	done; \
+	[ $$missing -eq 0 ]
+	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > SHA256SUMS
+	@echo "Hand-off in $(HANDOFF):"
+	@cd $(HANDOFF) && for file in $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) SHA256SUMS; do \
+	  printf '  %-36s %10s bytes\n' $$file $$(stat -c %s $$file); done
+
+# The power virus as a loader sends it must be what the bench sends in its
+# workload run
+check-virus-loader:
+	@test -n "$(HANDOFF_WIDTH)" || { echo "check-virus-loader: FAIL  no channel width in rtl/efpga_pkg.sv"; exit 1; }
+	python3 model/generate.py --check-loader $(VIRUS_LOADER) --width $(HANDOFF_WIDTH)
+
+# The check must fail on a loader file with one frame changed
+VIRUS_LOADER_CHANGED := $(HANDOFF_TEST)/virus_changed/workload.loader.txt
+
+test-virus-loader:
+	mkdir -p $(dir $(VIRUS_LOADER_CHANGED))
+	patch -s -o - tests/cases/w80/workload.loader.txt tests/cases/virus_loader_changed.patch \
+	  > $(VIRUS_LOADER_CHANGED)
+	scripts/expect_failure.sh "FAIL  step 58 (line 64) is 'beat 65 a3468d1aa346ad1a" \
+	  python3 model/generate.py --check-loader $(VIRUS_LOADER_CHANGED) --width 80

@@ -94,3 +94,12 @@ models, and ImageMagick reduces the committed pictures.
 
 `build/` holds all outputs. Make it a link to a folder under `/var/cache`
 before the first build, so that a checkout stays small.
+
+Each stage of both levels keeps a stamp in `build/tile/stamps` or
+`build/fabric/stamps` with the SHA-256 hash of what it reads: sources,
+constraints, hooks, settings, the results of the stage before it, the tile's
+views and the versions of the tools that run it. A stage runs again only when
+that hash changes, and a later stage only when the results it reads change in
+turn. File dates do not count, so a fresh checkout over an existing `build/`
+reruns nothing but the checks and report listings. To force a stage, delete
+its stamp.
