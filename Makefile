@@ -102,7 +102,7 @@ $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_RESULTS)/3_place.
 cts-tile: $(TILE_RESULTS)/4_cts.odb
 
 $(TILE_STAMPS)/cts: $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC) flow/tile/config.mk \
-  flow/tile/clock_wires.tcl flow/tile/cts.tcl scripts/clock_report.tcl flow/tile/timing.tcl \
+  flow/tile/clock_wires.tcl flow/tile/cts.tcl flow/scan/reorder.tcl scripts/clock_report.tcl flow/tile/timing.tcl \
   flow/tile/parasitics.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
 
