@@ -277,3 +277,4 @@ include scripts/checks.mk
 include scripts/ci.mk
 include model/model.mk
 include scripts/signoff_checks.mk
+include scripts/signoff.mk

@@ -8,3 +8,5 @@ fabric-w80-route,fabric,80,routed with GDS,85.2,0,123.6,8.4 (FF),none,0,68212 di
 tile-w80-grid,tile,80,routed with wider M5 straps,80.5,0,373.4,6.0 (FF),none,0,6390 die,f7c21c9,signoff-runs.rst
 tile-signoff-pass,tile,80,whole sign-off PASS,85.1 (sign-off; both clocks),0,see fabric_clk,6.0 (sign-off),none,0,6390 die,f7c21c9,signoff-runs.rst
 fabric-signoff-2,fabric,80,whole sign-off: 29 passed; faults configuration error,87.0 (sign-off; both clocks),0,see fabric_clk,9.8 (sign-off),none,0,68229 die,0841daa,signoff-runs.rst
+tile-scan-reorder,tile,80,whole sign-off PASS; chains after the tree,51.0 (sign-off; both clocks),0,see fabric_clk,5.4 (sign-off),none,0,6390 die; 58.5% routed,bee00ab,scan-hold.rst
+fabric-over-reordered-tile,fabric,80,whole sign-off PASS (30 checks),66.6 (sign-off; both clocks),0,see fabric_clk,6.3 (sign-off),none,0,68229 die,bee00ab,signoff-runs.rst

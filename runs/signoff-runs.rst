@@ -143,3 +143,46 @@ Run on their own, the named faults gave::
 The second is a limit of the sign-off command, and stays in
 ``signoff/pending`` as a ``tool:`` row. The bench run on a copy with the
 same patch prints ``clamp_cycles_longest 4``, which the goal bounds at 3.
+
+Both levels over the reordered chains
+-------------------------------------
+
+The tile was laid out again with its scan chains ordered over the built
+clock tree (``runs/scan-hold.rst``), and the top over its new views, both
+from commit bee00ab. The testbench and its vectors were being extended for
+new runs while the top's run went on, so these runs count as trials of the
+layouts; the runs of record follow from one commit.
+
+Tile::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    goals   die_area_um2 6390.2 (from 6330 to 6400)
+    ir      drop/VDD 0.42414 % (at most 0.6), 2.97 mV at hold3942 (14.985, 34.83)
+            drop/VSS 0.57 % (at most 0.6), 3.99 mV at rebuffer2092 (9.585, 34.56)
+
+Top::
+
+    SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    faults  longer_clamp_bench caught by bench:run/test=load
+    levels  build/signoff/tile/report.json says PASS
+    drc     the deck ran on 141 of the die's 705 windows
+
+=========================  ==========  ==========  ==========  ==========
+Figure                     tile        tile        top         top
+                           before      after       before      after
+=========================  ==========  ==========  ==========  ==========
+setup slack                +85.1 ps    +51.0 ps    +87.0 ps    +66.6 ps
+hold slack                 +6.0 ps     +5.4 ps     +9.8 ps     +6.3 ps
+drop, VDD                  0.376%      0.424%      1.089%      1.063%
+drop, VSS                  0.358%      0.570%      1.116%      1.087%
+power on the virus (TT)    8.72 mW     8.50 mW     75.75 mW    73.51 mW
+cell area                  3,634.5     3,511.3
+=========================  ==========  ==========  ==========  ==========
+
+The tile's power fell by 2.5% with 1,241 fewer hold buffers, and the top's
+by 3% (it counts each tile at the tile's own run). The tile's VSS drop rose
+to 0.57%, at a repair buffer in the switch-network band at its west end,
+where the reordered chains and the power recovery left the densest rows.
+Summed at 1.25 times the power the drops are 1.86% (VDD) and 2.07% (VSS),
+within 3% (``make ir-budget``). Flat timing of the two layouts gave
++37.7 ps setup and +6.1 ps hold, inside a tile, on the flow's extraction.

@@ -4,34 +4,34 @@ fabric,bench_clamp_cycles_shortest,3
 fabric,bench_cycles_per_frame,1
 fabric,bench_swap_ack_cycles,18.92
 fabric,bench_virus_start_ns,374.632
-fabric,cell_area_um2,1241.91
+fabric,cell_area_um2,1200.21
 fabric,core_area_um2,68229
 fabric,die_area_um2,68229
 fabric,excepted_endpoints,760
 fabric,exceptions,33
-fabric,hold_slack_ns,0.009801
+fabric,hold_slack_ns,0.006312
 fabric,max_delays_ns,2.24
 fabric,period_ns,1.16257
-fabric,power_mw,75.7525
-fabric,setup_slack_ns,0.087027
-fabric,synth_cells,3995
+fabric,power_mw,73.5101
+fabric,setup_slack_ns,0.06659
+fabric,synth_cells,3962
 fabric,timed_endpoints,6688
-fabric,wire_length_um,148964
+fabric,wire_length_um,149945
 tile,bench_clamp_cycles_longest,3
 tile,bench_clamp_cycles_shortest,3
 tile,bench_cycles_per_frame,1
 tile,bench_swap_ack_cycles,18.92
 tile,bench_virus_start_ns,374.632
-tile,cell_area_um2,3634.5
+tile,cell_area_um2,3511.3
 tile,core_area_um2,6039.88
 tile,die_area_um2,6390.15
 tile,excepted_endpoints,8448
 tile,exceptions,12
-tile,hold_slack_ns,0.006013
+tile,hold_slack_ns,0.005381
 tile,max_delays_ns,1.74
 tile,period_ns,1.16257
-tile,power_mw,8.72306
-tile,setup_slack_ns,0.085051
+tile,power_mw,8.50314
+tile,setup_slack_ns,0.050992
 tile,synth_cells,21544
 tile,timed_endpoints,17754
-tile,wire_length_um,169417
+tile,wire_length_um,175359
