@@ -80,6 +80,83 @@ The tile's grid has M1 and M2 rails under the rows and M5 and M6 straps.
 Its supply pins are the M6 straps, on which the top's M7 straps land.
 Signals route on M2 to M6.
 
+Hot spots
+^^^^^^^^^
+
+Sign-off holds only the worst node of each rail to the limit. Run
+``make hot-spots`` to see where the drop of sign-off's maps comes close to
+it. ``scripts/hot_spots.py`` reads the maps of both levels and their
+routed DEFs, lists the hot spots of the grid and of the clock tree for VDD
+and VSS in ``build/checks_final/hot_spots/hot_spots.txt``, and fails when
+it finds one.
+
+A window of the grid is a hot spot when its worst node drops more than half
+of the level's limit. In the tile a window is 5.4 um square, the pitch of
+the M6 straps of each supply, so that one window is one mesh that a change
+of the straps can reach. Past half the limit a window has used more than
+it has left, and the next repair buffers or a denser placement there can
+take it over.
+
+A clock cell is a buffer, inverter or clock gate with an input and an
+output on the clock nets that the routed DEF marks. It is a hot spot when
+the VDD drop and the VSS rise at its pins, added because its delay follows
+the voltage between the rails, would slow the clock path through it by
+more than a quarter of the hold uncertainty or a quarter of the worst
+setup slack. The whole path from the clock pin to the registers counts at
+the cell's own drop and the other register of the check at none, since the
+two registers of a check can part at the root of the tree and the cells of
+a hot row share its drop. The hold uncertainty is the margin for what the
+timing runs do not model, and the drop on the clock is one such effect
+beside crosstalk on the clock nets and the difference between the flow's
+extraction and sign-off's, so the drop is given a quarter of it. The setup
+slack is shared the same way.
+
+The delay change comes from ngspice runs of the kit's extracted BUFx4f
+and BUFx12f netlists (LVT), with the kit's BSIM-CMG models of each corner,
+driven through two kit inverters into 8 fF and 20 fF, at the nominal
+supply and at 2 to 20 mV below it. The two buffers agree within 0.01:
+
+=============  =========  ============  ==============================
+Corner         Supply     Delay         Delay change for each 1% of
+                                        supply lost
+=============  =========  ============  ==============================
+SS, 100 C      0.63 V     27.2-27.9 ps  1.22 to 1.29%
+TT, 25 C       0.70 V     19.0-19.1 ps  1.03 to 1.10%
+FF, 0 C        0.77 V     14.2-14.5 ps  0.79 to 0.83%
+=============  =========  ============  ==============================
+
+Hold is checked at FF, where the delay grows 0.8% for each 1% of supply
+lost, and setup at SS, where it grows 1.25%. A static drop follows the
+load current, which follows the supply, so its share of the supply is
+taken as the same at FF and SS as in sign-off's typical analysis. The
+tile's clock insertion is taken from cfg_clk, the slower of its two trees,
+in ``runs/tile-routing.rst`` (133 ps at FF, 230 ps at SS), and its setup
+slack from its sign-off run in ``runs/signoff.csv`` (85.1 ps). The tile's
+thresholds are:
+
+============  ====================================  ==================
+Hot spot      Threshold                             In mV at 0.7 V
+============  ====================================  ==================
+grid window   0.6% / 2 = 0.3% on one rail           2.1
+clock, hold   2 ps / (0.8 x 133 ps) = 1.88%         13.2
+clock, setup  21.3 ps / (1.25 x 230 ps) = 7.4%      52
+============  ====================================  ==================
+
+Hold sets the clock threshold of the tile. Rounded down, it is 1.85%
+(13.0 mV) of VDD drop and VSS rise together.
+
+On the signed-off tile (third run in ``runs/signoff-runs.rst``) the hot
+windows lie in the switch-network band across the middle (y from 27 to
+38 um), in the rows along the south edge and in one window at the north
+edge, at 2.1 to 2.63 mV. Their worst cells are repeaters that repair
+added (``rebuffer`` cells), and the current of their rows runs along the
+M1 and M2 rails to M5 straps 5.4 um apart. The branch currents of that run
+(``ir/VDD.current.csv``), times the resistance of each piece of the grid,
+put 1.5 mV of the worst node's 2.63 mV on the rails, 0.2 mV on the M5
+strap and the rest, about 0.9 mV, on the vias from M2 up to M6. No clock
+cell is near its threshold. The worst is a leaf buffer by the south edge
+at 4.2 mV (2.40 mV VDD, 1.78 mV VSS).
+
 Top level
 ---------
 
@@ -123,6 +200,43 @@ under its pad for the IR analysis.
 The static drop limit of 3% at 1.25 times the virus power is 2.4% at the
 virus power. The drops of the two levels add, so it is shared as 0.6% for
 the tile, fed at its M6 pins, and 1.8% for the top, fed at the bumps.
+
+Hot spots
+^^^^^^^^^
+
+The top's hot spots follow the tile's definitions (see the tile's Power
+section). A window is 10 um square, the pitch of the M8 and M9 straps of
+each supply. The top balances its registers to the tiles' registers, so
+its clock insertion is that of the whole fabric, 255 ps at FF and 405 ps
+at SS on cfg_clk (the mean register arrival in the clock report,
+``fabric_clocks_6_final.txt``, of the layout of the top's second sign-off
+run). Its setup slack is 87.0 ps (``runs/signoff.csv``).
+
+============  ====================================  ==================
+Hot spot      Threshold                             In mV at 0.7 V
+============  ====================================  ==================
+grid window   1.8% / 2 = 0.9% on one rail           6.3
+clock, hold   2 ps / (0.8 x 255 ps) = 0.98%         6.9
+clock, setup  21.8 ps / (1.25 x 405 ps) = 4.3%      30
+============  ====================================  ==================
+
+Rounded down, the clock threshold of the top is 0.95% (6.65 mV) of VDD
+drop and VSS rise together. The top's map gives each tile one node at its
+pins. A tile is listed beside the clock cells at that node's drop, because
+its own tree runs from that supply.
+
+On the top's signed-off layout (second run in ``runs/signoff-runs.rst``)
+every tile's pins are a hot spot, the worst in columns 1 and 2 (7.62 mV VDD
+at ``u_tile_1``, 7.81 mV VSS at ``u_tile_6``), and so is the north-east
+corner of the north strip (7.05 mV VSS). Of the 225 clock cells, 85 pass
+6.65 mV, all but one of them leaf and trunk buffers in the north strip and
+the spine, the worst at 10.4 mV, and the tiles' pins stand at 12.0 to
+14.9 mV. The analysis draws each tile's current at the middle of each of
+its twelve M6 pin straps, so the M6 between that point and the nearest M7
+strap of the supply carries a twelfth of the tile's 12.5 mA. The branch
+currents of that run, times the resistance of each layer, put a third of
+the top's current-weighted drop on those lengths of M6, more than half on
+M8 and M9 and the rest on M7.
 
 Clocking
 --------

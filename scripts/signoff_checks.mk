@@ -70,6 +70,43 @@ test-ir-budget:
 	  $(call ir_report,budget,tests/cases/ir_levels/tile,tests/cases/ir_levels/fabric) \
 	  --scale $(IR_POWER_SCALE) --total $(IR_TOTAL_PCT) --out $(CHECKS_FINAL)/ir_test/budget.txt
 
+# Hot spots of the same maps, by the thresholds that doc/floorplan.rst
+# derives: grid windows above half their level's limit, and clock cells
+# whose VDD drop and VSS rise together pass the level's clock figure.
+# Every clock cell is found on the routed DEF's clock nets.
+.PHONY: hot-spots test-hot-spots
+
+HOT_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
+HOT_FABRIC_DEF ?= $(FABRIC_RESULTS)/6_final.def
+HOT_GRID_SHARE := 0.5
+HOT_WINDOW_TILE := 5.4
+HOT_WINDOW_FABRIC := 10
+HOT_CLOCK_PCT_TILE := 1.85
+HOT_CLOCK_PCT_FABRIC := 0.95
+HOT_LEF := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef)
+
+HOT_SPOTS = python3 scripts/hot_spots.py --grid-share $(HOT_GRID_SHARE) --liberty $(IR_LIBERTY) \
+  $(addprefix --lef ,$(HOT_LEF)) --limits tile signoff/tile.limits.toml --limits fabric signoff/fabric.limits.toml \
+  --window tile $(HOT_WINDOW_TILE) --window fabric $(HOT_WINDOW_FABRIC) \
+  --clock-pct tile $(HOT_CLOCK_PCT_TILE) --clock-pct fabric $(HOT_CLOCK_PCT_FABRIC)
+
+hot-spots:
+	$(HOT_SPOTS) --lef $(TILE_VIEWS)/efpga_tile.lef --level tile $(IR_TILE_OUT) $(HOT_TILE_DEF) \
+	  --level fabric $(IR_FABRIC_OUT) $(HOT_FABRIC_DEF) --out $(CHECKS_FINAL)/hot_spots
+
+# The check must fail on a small tile with a hot clock gate, on a map with
+# a line that cannot be read and on a missing map, and pass on a cool one
+HOT_CASES := tests/cases/hot_spots
+
+test-hot-spots:
+	scripts/expect_failure.sh 'FAIL  tile clock cell u_icg ICGx1_ASAP7_75t_L' \
+	  $(HOT_SPOTS) --level tile $(HOT_CASES)/hot $(HOT_CASES)/layout.def --out $(CHECKS_FINAL)/hot_spots_test/hot
+	scripts/expect_failure.sh 'VDD.voltage.csv line 4 cannot be read' \
+	  $(HOT_SPOTS) --level tile $(HOT_CASES)/unreadable $(HOT_CASES)/layout.def --out $(CHECKS_FINAL)/hot_spots_test/unreadable
+	scripts/expect_failure.sh 'VDD.voltage.csv is missing' \
+	  $(HOT_SPOTS) --level tile $(HOT_CASES)/absent $(HOT_CASES)/layout.def --out $(CHECKS_FINAL)/hot_spots_test/absent
+	$(HOT_SPOTS) --level tile $(HOT_CASES)/clean $(HOT_CASES)/layout.def --out $(CHECKS_FINAL)/hot_spots_test/clean
+
 # Floorplan targets of the final layouts: the tile's by its floorplan check,
 # the top's by its own; both run before either failure counts
 TARGETS_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
