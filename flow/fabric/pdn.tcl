@@ -16,21 +16,33 @@ add_pdn_stripe -grid fabric -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -o
 
 # Lay M7 over the whole die
 #
-# One VDD and one VSS strap fall into every 5.4 um, so each channel and strip
-# between the tiles is reached by both supplies.
-add_pdn_stripe -grid fabric -layer M7 -width 0.544 -pitch 5.4 -offset 1.0
+# One VDD and one VSS strap fall into every 24th of the tile column pitch
+# (4.626 um at W = 80), so each channel and strip between the tiles is reached
+# by both supplies, and one pair straddles each tile's centre line 0.5 um to
+# either side. The top's analysis draws a tile's current at the middle of each
+# of its M6 pin straps, and the M6 from there to the nearest M7 strap of the
+# supply took a third of the top's drop at a 5.4 um pitch.
+set column_pitch [expr { [lindex $fabric_geometry(column_x) 1] - [lindex $fabric_geometry(column_x) 0] }]
+if { $column_pitch % 24 != 0 } {
+  error "The tile column pitch of [fabric_um $column_pitch] um is no multiple of 24 database units."
+}
+set m7_pitch [expr { $column_pitch / 24 }]
+set m7_vdd [expr { ([lindex $fabric_geometry(column_x) 0] + $fabric_geometry(tile_w) / 2 - [fabric_dbu 0.5]) % $m7_pitch }]
+add_pdn_stripe -grid fabric -layer M7 -width 0.544 -spacing 0.456 -pitch [fabric_um $m7_pitch] -offset [fabric_um $m7_vdd]
 
 # Lay M8 and M9 for the bumps
 #
 # M9 straps come in pairs every 10 um, VDD 2.5 um west of each bump column
 # and VSS 2.5 um east of it, so every 16 um pad covers two straps of its own
-# supply whichever net it carries.
-set strap_width 1.6
+# supply whichever net it carries. M8 and M9 carried more than half of the
+# top's drop at 1.6 um every 10 um. M9 is now 3.2 um wide. M8 may be at most
+# 2 um wide in the kit, so its pairs stand every 5 um instead, 1.5 um wide
+# with the 1 um spacing of wide wires.
 set pair_pitch [fabric_dbu 10.0]
 set vdd_centre [expr { ($fabric_geometry(bump_x) - [fabric_dbu 2.5]) % $pair_pitch }]
 set m9_offset [fabric_um $vdd_centre]
-add_pdn_stripe -grid fabric -layer M8 -width $strap_width -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid fabric -layer M9 -width $strap_width -spacing 3.4 -pitch 10.0 -offset $m9_offset
+add_pdn_stripe -grid fabric -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0
+add_pdn_stripe -grid fabric -layer M9 -width 3.2 -spacing 1.8 -pitch 10.0 -offset $m9_offset
 
 # Add the vias
 #
