@@ -145,17 +145,19 @@ clock, setup  21.3 ps / (1.25 x 230 ps) = 7.4%      52
 Hold sets the clock threshold of the tile. Rounded down, it is 1.85%
 (13.0 mV) of VDD drop and VSS rise together.
 
-On the signed-off tile (third run in ``runs/signoff-runs.rst``) the hot
-windows lie in the switch-network band across the middle (y from 27 to
+On the tile of the third sign-off run in ``runs/signoff-runs.rst`` the
+hot windows lay in the switch-network band across the middle (y from 27 to
 38 um), in the rows along the south edge and in one window at the north
-edge, at 2.1 to 2.63 mV. Their worst cells are repeaters that repair
-added (``rebuffer`` cells), and the current of their rows runs along the
-M1 and M2 rails to M5 straps 5.4 um apart. The branch currents of that run
-(``ir/VDD.current.csv``), times the resistance of each piece of the grid,
-put 1.5 mV of the worst node's 2.63 mV on the rails, 0.2 mV on the M5
-strap and the rest, about 0.9 mV, on the vias from M2 up to M6. No clock
-cell is near its threshold. The worst is a leaf buffer by the south edge
-at 4.2 mV (2.40 mV VDD, 1.78 mV VSS).
+edge, at 2.1 to 2.63 mV. Their worst cells are repeaters that repair added
+(``rebuffer`` cells), and the current of their rows runs along the M1 and
+M2 rails to M5 straps 5.4 um apart. The branch currents of that run, times
+the resistance of each piece of the grid, put 1.5 mV of the worst node's
+2.63 mV on the rails, 0.2 mV on the M5 strap and about 0.9 mV on the vias
+from M2 up to M6. With the scan chains ordered over the clock tree, the
+same band holds 20 hot windows on VDD and 22 on VSS, the worst at 2.97 and
+3.99 mV. Denser M5 straps cleared them in side builds but overflowed
+global route in the band (``runs/hot-spots.rst``), so they stay open. No
+clock cell is near its threshold. The worst is at 5.1 mV, 40% of it.
 
 Top level
 ---------
@@ -225,18 +227,18 @@ drop and VSS rise together. The top's map gives each tile one node at its
 pins. A tile is listed beside the clock cells at that node's drop, because
 its own tree runs from that supply.
 
-On the top's signed-off layout (second run in ``runs/signoff-runs.rst``)
-every tile's pins are a hot spot, the worst in columns 1 and 2 (7.62 mV VDD
-at ``u_tile_1``, 7.81 mV VSS at ``u_tile_6``), and so is the north-east
-corner of the north strip (7.05 mV VSS). Of the 225 clock cells, 85 pass
-6.65 mV, all but one of them leaf and trunk buffers in the north strip and
-the spine, the worst at 10.4 mV, and the tiles' pins stand at 12.0 to
-14.9 mV. The analysis draws each tile's current at the middle of each of
-its twelve M6 pin straps, so the M6 between that point and the nearest M7
-strap of the supply carries a twelfth of the tile's 12.5 mA. The branch
-currents of that run, times the resistance of each layer, put a third of
-the top's current-weighted drop on those lengths of M6, more than half on
-M8 and M9 and the rest on M7.
+On the top of the second sign-off run in ``runs/signoff-runs.rst`` every
+tile's pins were a hot spot, the worst in columns 1 and 2, and 85 of 225
+clock cells of the north strip and the spine passed 6.65 mV. The
+analysis draws each tile's current at the middle of each of its twelve M6
+pin straps, so the M6 between that point and the nearest M7 strap of the
+supply carried a third of the top's current-weighted drop, and M8 and M9
+more than half. The top's M9 straps are therefore 3.2 um wide, its M8
+straps come in pairs every 5 um, and its M7 straps stand at a 24th of the
+tile column pitch with one pair straddling each tile's centre line. That
+halved the top's drop, to 3.81 mV on VDD and 3.99 mV on VSS, and left no
+hot window and no hot clock cell. Five tiles stay up to 0.8 mV above the
+clock threshold (``runs/hot-spots.rst``).
 
 Clocking
 --------

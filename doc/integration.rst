@@ -89,8 +89,9 @@ west    M4     16    ``link_in_w``, ``link_out_w``
 The tile's supply pins are its M6 straps: 12 of VDD and 12 of VSS,
 horizontal, 0.288 um wide at a 5.4 um pitch, running from x = 1.08 to
 100.062 um with each VSS strap 0.096 um below its VDD strap. The top's M7
-straps (0.544 um, one VDD and one VSS in every 5.4 um) cross them and land
-on them with V6 vias. Nothing of the tile's grid reaches its edge, and the
+straps (0.544 um, one VDD and one VSS in every 4.626 um, a 24th of the tile
+column pitch, with one pair straddling each tile's centre line) cross them
+and land on them with V6 vias. Nothing of the tile's grid reaches its edge, and the
 tile routes its signals on M2 to M6.
 
 The top's pins and power
@@ -104,10 +105,11 @@ west    M4     284   both clocks and resets, ``s_axis_*`` (170), ``reg_*`` (76),
 north   M5     192   ``user_in`` (96), ``user_out`` (96)
 ======  =====  ====  =============================================================
 
-The top routes signals up to M7. Its grid adds M8 straps (1.6 um wide,
-10 um pitch per supply) and vertical M9 straps (1.6 um wide) in pairs every
-10 um, with VDD 2.5 um west of each bump column and VSS 2.5 um east of it,
-so every pad covers two straps of its own supply.
+The top routes signals up to M7. Its grid adds horizontal M8 straps
+(1.5 um wide, one VDD and one VSS in every 5 um) and vertical M9 straps
+(3.2 um wide) in pairs every 10 um, with VDD 2.5 um west of each bump
+column and VSS 2.5 um east of it, so every pad covers two straps of its own
+supply.
 
 Note that the LEF abstract obstructs every layer over the whole block and
 gives as VDD and VSS pins only the ends of the straps at the east and west
