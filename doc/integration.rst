@@ -111,10 +111,8 @@ The top routes signals up to M7. Its grid adds horizontal M8 straps
 column and VSS 2.5 um east of it, so every pad covers two straps of its own
 supply.
 
-Note that the LEF abstract obstructs every layer over the whole block and
-gives as VDD and VSS pins only the ends of the straps at the east and west
-edges. Take the landing of the bumps on the M9 straps from the DEF and the
-table below, not from the abstract.
+The M9 straps are the block's VDD and VSS pins, in the DEF and in the LEF
+abstract, which obstructs every layer below them over the whole block.
 
 Bumps
 ~~~~~

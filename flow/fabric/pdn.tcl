@@ -7,8 +7,9 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build the standard-cell grid up to M6
-define_pdn_grid -name fabric -voltage_domains CORE -starts_with POWER
+# Build the standard-cell grid up to M6. The M9 straps under the bumps are
+# the block's supply pins, so that its abstract shows where bumps land.
+define_pdn_grid -name fabric -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid fabric -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid fabric -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid fabric -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
