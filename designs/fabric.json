@@ -66,7 +66,8 @@
       "+test=cfg_reset",
       "+test=fabric_reset",
       "+test=workload",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

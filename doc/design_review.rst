@@ -225,10 +225,17 @@ A second review of the plan worked four more cases through it.
      - The mask register has no reset. It loads only on the edge where a
        request rises, which is only while the synchronised acknowledge is
        low.
-     - Bench run ``cfg_reset`` (reset in the swap window of a two-region
-       mask, both regions checked). Murphi model ``swap_handshake``.
-       Result: the Murphi model passes; the bench resets a one-region
-       swap only, so the two-region case is not yet run.
+     - Bench run ``cfg_reset`` with a mask of regions 0 and 7:
+       ``cfg_rst_n`` falls after edge X of the write, where neither region
+       may swap, after X + 2 at a clock phase where the sequencers read the
+       mask after the request side is reset, and after X + 3, where both
+       must clamp and release on one edge. Windows at ``user_out`` and both
+       identifiers are checked each time, then the pair swaps normally.
+       Murphi model ``swap_handshake``. Result: the Murphi model passes,
+       and ``cfg_reset`` passes at ``W`` = 48 and 80 and in the sign-off
+       ``bench`` check of both levels. On a copy of the RTL whose mask is
+       reset with the configuration domain, the X + 2 case fails with
+       neither region swapped.
    * - S3
      - A ``reg_req`` held high through a configuration reset either swapped
        again or hung, and the plan did not choose.
@@ -246,9 +253,40 @@ A second review of the plan worked four more cases through it.
      - Eight drop flags. Any drop sets all eight, a write to ``DROP``
        clears the named ones, a new drop on the same edge wins, and a swap
        is refused if any masked region's flag is set.
-     - Bench runs ``registers`` (clear against drop) and ``traffic`` (two
-       regions with drops, one reloaded and cleared, the other refused).
-       Murphi model ``swap_handshake``. Result: the Murphi model passes,
-       and ``registers`` passes the clear against a drop; the bench clears
-       the flags in halves but does not yet swap a region whose flag is
-       still set beside one whose flag was cleared.
+     - Bench runs ``registers`` (clear against drop) and ``traffic``.
+       In ``traffic`` regions 1 and 5 each lose one frame to a bad CRC.
+       Region 1 is reloaded, its flag cleared and swapped, while swaps of
+       region 5 alone and of both regions are refused and region 5 keeps
+       running. Region 5 is then reloaded and swapped. Both regions'
+       windows at ``user_out`` and identifiers are checked. Murphi model
+       ``swap_handshake``. Result: the Murphi model passes, and
+       ``registers`` and ``traffic`` pass at ``W`` = 48 and 80 and in the
+       sign-off ``bench`` check of both levels. On a copy of the RTL that
+       refuses a swap only when every masked flag is set, ``traffic``
+       fails on the swap of both regions and then reads the stale
+       identifier of region 5.
+
+Mutant survivors
+----------------
+
+The top's mutant draw left three survivors before the tests below.
+
+===========================================  ===========================================  ==========
+Survivor                                     Test                                         Result
+===========================================  ===========================================  ==========
+crossbar select bit 5 stuck at 1             ``sweep`` drives a 48-value ``user_in``      caught
+(``u_tile_5``, cluster 3, LUT 6, input 0)    pattern over 96 rows, and no two channel
+                                             wires whose codes differ in one bit carry
+                                             the same source
+bit 14 of the ``CRC_ERRORS`` count           ``counters`` sends 16,400 frames with a      caught
+                                             bad CRC and reads the count on both sides
+                                             of 2^14
+``reg_addr[7]`` stuck at 0 in the            ``registers`` reads and writes 0xA0 to       survives
+``REGION_ID`` decode                         0xBC and expects ``reg_err``
+===========================================  ===========================================  ==========
+
+The third changes ``id_access`` only at 0xB8, where the decode of known
+addresses already refuses the access, so no port or register can see it.
+A proof of the register port's outputs and registers with and without the
+mutation found all 255 equal. It stays listed, because sign-off does not
+try such a proof on a design of this size.

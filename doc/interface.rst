@@ -392,6 +392,13 @@ acknowledge is discarded. The swap mask is not reset, so it stays static
 while the fabric side may still read it. The region identifier copies hold
 their values until the swap acknowledge is seen low after the reset.
 
+A reset can also fall while a swap write is still in the port. Take X as
+the edge that samples the write (see `Swap`_). If ``cfg_rst_n`` falls
+after edge X + 2 and the check on edge X + 3 raises the internal request,
+every region in the mask swaps. If it falls before edge X + 1, the request
+never rises and no region swaps. Between edges X + 1 and X + 2 either can
+happen. In every case the regions of one mask swap together or not at all.
+
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 

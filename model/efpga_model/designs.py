@@ -1,8 +1,12 @@
 """Configurations for the test runs and the power virus."""
 
+import itertools
+
+import numpy as np
+
 from .config import TileConfig, channel_sources, random_config
-from .params import LINKS, LUTS, SOURCES
-from .topology import NORTH, link
+from .params import LINKS, LUTS, REGIONS, SOURCES
+from .topology import NORTH, link, link_input_sources, user_output_sources
 
 MARKER_LINK = link(NORTH, 7)
 MARKER_LUT = 31
@@ -242,7 +246,8 @@ def sweep_design(rng, params, region_id):
         config.table[lut] = rng.choice(XOR_TABLES)
         config.init[lut] = rng.getrandbits(1)
         config.xbar[lut] = offsets[4 * lut:4 * lut + 4]
-    config.switch = [sweep_stage0(rng, params), [rng.getrandbits(2)] * params.W, [rng.getrandbits(2)] * params.W]
+    rotation = (rng.getrandbits(2), rng.getrandbits(2))
+    config.switch = [sweep_stage0(rng, params, rotation), [rotation[0]] * params.W, [rotation[1]] * params.W]
     config.link_select = [rng.getrandbits(4) for _ in range(LINKS)]
     config.clamp = [rng.getrandbits(1) for _ in range(LINKS)]
     return config
@@ -265,18 +270,53 @@ def sweep_offsets(rng, params):
     raise RouteError("no crossbar codes without a repeat within a LUT")
 
 
-def sweep_stage0(rng, params):
+def sweep_stage0(rng, params, rotation):
     """First-stage selects under which the multiplexers of each residue
     class mod 16 pick different sources at every step. From a width of 64
     every source then reaches the channel, through later stages that only
-    rotate it; below that one source per class is left out at each step."""
-    selects = [0] * params.W
+    rotate it by the stage 1 and stage 2 selects in `rotation`; below that
+    one source per class is left out at each step. Of the orders that do
+    this, one is taken under which no two channel wires whose codes differ
+    in one bit carry the same source at any step, and no wire one bit away
+    from a cluster flop's code carries a flop of that position. A crossbar
+    decode that also matched the other code of such a pair would pass."""
+    W, S1 = params.W, params.S1
+    shifts = [S1 * ((rotation[0] + step) % 4) + (rotation[1] + step) % 4 for step in range(4)]
+    selects = [0] * W
     for residue in range(16):
-        order = rng.sample(range(4), 4)
-        for t, wire in enumerate(range(residue, params.W, 16)):
-            source_class = order[t] if t < 4 else rng.randrange(4)
-            selects[wire] = (source_class - t) % 4
+        wires = list(range(residue, W, 16))
+        candidates = []
+        for order in itertools.permutations(range(4)):
+            for extra in itertools.product(range(4), repeat=max(len(wires) - 4, 0)):
+                classes = list(order[:len(wires)]) + list(extra)
+                candidates.append((_one_bit_twins(params, residue, wires, classes, shifts), classes))
+        fewest = min(twins for twins, _ in candidates)
+        classes = rng.choice([classes for twins, classes in candidates if twins == fewest])
+        for t, wire in enumerate(wires):
+            selects[wire] = (classes[t] - t) % 4
     return selects
+
+
+def _one_bit_twins(params, residue, wires, classes, shifts):
+    """Pairs of codes one bit apart that read the same source, over the
+    four channel orders of a sweep, for the wires of one residue class."""
+    W = params.W
+    twins = 0
+    for step, shift in enumerate(shifts):
+        placed = []
+        for t, wire in enumerate(wires):
+            source = (residue + 16 * ((classes[t] + step) % 4)) % SOURCES
+            code = (wire - shift) % W
+            if source < LINK_SOURCE_BASE and _one_bit(code, W + source % LUTS):
+                twins += 1
+            twins += sum(1 for other, at in placed if other == source and _one_bit(at, code))
+            placed.append((source, code))
+    return twins
+
+
+def _one_bit(a, b):
+    x = a ^ b
+    return x != 0 and x & (x - 1) == 0
 
 
 def sweep_length(params):
@@ -300,3 +340,184 @@ def sweep_step(base, params, step):
     config.link_select = [(k + step) % 16 for k in base.link_select]
     config.clamp = [value ^ (step & 1) for value in base.clamp]
     return config
+
+
+class SweepGraph:
+    """How far every LUT flop shows at the user outputs at each step of a
+    sweep. A crossbar select is only tested at the step where it takes a
+    value, so a LUT whose flop cannot change a user output at that step
+    hides every fault of its four input decodes, and so does an input that
+    reads a link register which nothing but other link registers drives."""
+
+    # Cycles over which a change of one flop must reach a user output
+    REACH = 32
+
+    def __init__(self, bases, params):
+        self.params = params
+        self.bases = bases
+        self.steps = sweep_length(params)
+        self.modulus = sweep_modulus(params)
+        self.channels = [[channel_sources(sweep_step(base, params, step), params) for step in range(self.steps)]
+                         for base in bases]
+        # Node r * SOURCES + s is source s of region r. Two more nodes stand
+        # for nothing read and for user_in.
+        self.nodes = REGIONS * SOURCES + 2
+        self.zero, self.user = REGIONS * SOURCES, REGIONS * SOURCES + 1
+        self.channel_array = np.array(self.channels, dtype=np.int64)
+        self.luts = np.full((self.steps, REGIONS * 32, 4), self.zero, dtype=np.int64)
+        self.links = np.zeros((self.steps, REGIONS * LINKS), dtype=np.int64)
+        for region in range(REGIONS):
+            self.update(region)
+        drivers = link_input_sources()
+        self.drivers = np.array([d if d < REGIONS * LINKS else -1 for d in drivers])
+        self.visible = np.array(user_output_sources())
+        self.lut_ids = np.array([r * SOURCES + lut for r in range(REGIONS) for lut in range(32)])
+        self.link_ids = self.lut_ids + LINK_SOURCE_BASE
+
+    def link_wire(self, region, step, m, select=None):
+        select = self.bases[region].link_select[m] if select is None else select
+        return (m + self.params.S1 * ((select + step) % 16)) % self.params.W
+
+    def update(self, region):
+        """Node read by every LUT input and shown by every link of a region.
+        The tables are XORs, so a source that a LUT reads twice cancels."""
+        W = self.params.W
+        base = self.bases[region]
+        steps = np.arange(self.steps)
+        channel = self.channel_array[region]
+        codes = (np.array(base.xbar)[None] + steps[:, None, None]) % self.modulus
+        cluster_flops = LUTS * (np.arange(32) // LUTS)[None, :, None] + codes - W
+        sources = np.where(codes < W, np.take_along_axis(channel[:, :, None], np.minimum(codes, W - 1).reshape(
+            self.steps, -1, 1), axis=1).reshape(codes.shape), np.where(codes < W + LUTS, cluster_flops, -1))
+        same = sources[..., :, None] == sources[..., None, :]
+        odd = same.sum(axis=-1) % 2 == 1
+        first = ~np.any(np.tril(same, -1), axis=-1)
+        keep = odd & first & (sources >= 0)
+        self.luts[:, region * 32:(region + 1) * 32] = np.where(keep, region * SOURCES + sources, self.zero)
+        selects = (np.array(base.link_select)[None] + steps[:, None]) % 16
+        wires = (np.arange(LINKS)[None] + self.params.S1 * selects) % W
+        self.links[:, region * LINKS:(region + 1) * LINKS] = region * SOURCES + np.take_along_axis(channel, wires, 1)
+
+    def hidden(self, steps=None):
+        """("lut", step, region, LUT) for every flop whose change reaches no
+        user output within REACH cycles, and ("link", step, region, link)
+        for every link register that a LUT reads and only links drive. A
+        change is followed as a bit set over GF(2), with one bit for every
+        LUT flop of the fabric changed at cycle 0. The steps run side by
+        side."""
+        steps = np.arange(self.steps) if steps is None else np.array(steps)
+        count, nodes = len(steps), self.nodes
+        offset = (np.arange(count) * nodes)[:, None]
+        luts = (self.luts[steps] + offset[:, :, None]).reshape(-1, 4)
+        shown_links = self.links[steps] + offset
+        drivers = np.where(self.drivers >= 0, shown_links[:, np.maximum(self.drivers, 0)], self.user + offset)
+        drivers = drivers.reshape(-1)
+        shown = shown_links[:, self.visible]
+        lut_rows = (self.lut_ids + offset).reshape(-1)
+        link_rows = (self.link_ids + offset).reshape(-1)
+
+        change = np.zeros((count * nodes, 4), dtype=np.uint64)
+        bits = np.arange(REGIONS * 32)
+        change[lut_rows, np.tile(bits // 64, count)] = np.tile(np.uint64(1) << (bits % 64).astype(np.uint64), count)
+        seen = np.zeros((count, 4), dtype=np.uint64)
+        for _ in range(self.REACH):
+            seen |= np.bitwise_or.reduce(change[shown], axis=1)
+            following = change[luts[:, 0]] ^ change[luts[:, 1]] ^ change[luts[:, 2]] ^ change[luts[:, 3]]
+            change[link_rows] = change[drivers]
+            change[lut_rows] = following
+        found = (seen[:, bits // 64] >> (bits % 64).astype(np.uint64)) & np.uint64(1)
+        hidden = [("lut", int(steps[row]), int(k) // 32, int(k) % 32) for row, k in np.argwhere(found == 0)]
+
+        live = np.zeros(count * nodes, dtype=bool)
+        live[lut_rows] = True
+        live[self.user + offset.reshape(-1)] = True
+        while True:
+            now = live.copy()
+            now[link_rows] = live[drivers]
+            if np.array_equal(now, live):
+                break
+            live = now
+        read = np.zeros(count * nodes, dtype=bool)
+        read[luts.reshape(-1)] = True
+        dead = np.flatnonzero(read[link_rows] & ~live[link_rows])
+        hidden += [("link", int(steps[k // (REGIONS * LINKS)]), int(k) % (REGIONS * LINKS) // LINKS, int(k) % LINKS)
+                   for k in dead]
+        return hidden
+
+    def reroute(self, rng, kind, step, region, index):
+        """Change one region so that a hidden flop gets a reader at this
+        step, or a loop of links is broken. Crossbar offsets are exchanged
+        between two inputs, which keeps every code read at every step. A
+        link select moves freely. Returns an undo function, or None."""
+        W = self.params.W
+        if kind == "link":
+            driver = int(self.drivers[region * LINKS + index])
+            region, m = divmod(driver, LINKS)
+            base = self.bases[region]
+            before = base.link_select[m]
+            base.link_select[m] = (before + rng.randrange(1, 16)) % 16
+            changed = ("link", m, before)
+        else:
+            base = self.bases[region]
+            channel = self.channels[region][step]
+            lut = index
+            if rng.random() < 0.6:
+                code = rng.choice([v for v in range(W) if channel[v] == lut] + [W + lut % LUTS])
+                readers = [(other, i) for other in range(32) for i in range(4)
+                           if other != lut and (code < W or other // LUTS == lut // LUTS)]
+                other, i = rng.choice(readers)
+                offset = (code - step) % self.modulus
+                partners = [(p, k) for p in range(32) for k in range(4) if base.xbar[p][k] == offset]
+                if not partners:
+                    return None
+                p, k = rng.choice(partners)
+                before = [list(base.xbar[other]), list(base.xbar[p])]
+                base.xbar[other][i], base.xbar[p][k] = base.xbar[p][k], base.xbar[other][i]
+                if len(set(base.xbar[other])) != 4 or len(set(base.xbar[p])) != 4:
+                    base.xbar[other], base.xbar[p] = before
+                    return None
+                changed = ("xbar", (other, p), before)
+            else:
+                choices = [(m, q) for m in range(LINKS) for q in range(16)
+                           if channel[self.link_wire(region, 0, m, q)] == lut]
+                if not choices:
+                    return None
+                m, q = rng.choice(choices)
+                before = base.link_select[m]
+                base.link_select[m] = (q - step) % 16
+                changed = ("link", m, before)
+        self.update(region)
+
+        def undo():
+            kind, where, before = changed
+            if kind == "link":
+                base.link_select[where] = before
+            else:
+                base.xbar[where[0]], base.xbar[where[1]] = before
+            self.update(region)
+        return undo
+
+
+def observe_sweep(rng, bases, params, tries=4000):
+    """Rework the step-0 designs until every LUT flop can change a user
+    output at every step of the sweep, and no LUT reads a link register
+    that only a loop of links drives."""
+    graph = SweepGraph(bases, params)
+    hidden = graph.hidden()
+    for _ in range(tries):
+        if not hidden:
+            return bases
+        target = rng.choice(hidden)
+        undo = graph.reroute(rng, *target)
+        if undo is None:
+            continue
+        # Try the move on its own step first, which is quick
+        if target in graph.hidden([target[1]]):
+            undo()
+            continue
+        now = graph.hidden()
+        if len(now) <= len(hidden):
+            hidden = now
+        else:
+            undo()
+    raise RouteError(f"{len(hidden)} flops or link loops of the sweep still hide crossbar decodes")

@@ -5,8 +5,8 @@ import random
 
 from .config import frame_words, pack, tdest
 from .crc import frame_crc
-from .designs import (complement_clamps, random_design, steady_design, sweep_design, sweep_length, sweep_step,
-                      virus_design)
+from .designs import (complement_clamps, observe_sweep, random_design, steady_design, sweep_design, sweep_length,
+                      sweep_step, virus_design)
 from .params import REGIONS, USER_BITS
 from .scenario import PRE, Scenario
 from .topology import EAST, NORTH, SOUTH, WEST, link
@@ -111,6 +111,9 @@ def build_load(params, seed):
 
 TRAFFIC_WAIT_REGION5 = 160
 TRAFFIC_WAIT_REGION6 = 420
+TRAFFIC_WAIT_REGION1 = 480
+TRAFFIC_WAIT_REGION5_RELOADED = 260
+TRAFFIC_DROP_SLOT_REGION1 = 3
 
 
 def build_traffic(params, seed):
@@ -141,6 +144,17 @@ def build_traffic(params, seed):
     run.extra(tdest(6, last), data, frame_crc(tdest(6, last), data) ^ 0x00010000)
     run.extra(tdest(6, params.NSLOTS), data)
 
+    # Regions 1 and 5 each lose one frame to a bad CRC. Region 1 is then
+    # reloaded and swapped, while region 5 is refused with its flag still
+    # set until it is reloaded as well.
+    new1 = complement_clamps(steady_design(run.rng, params, run.ident(1), inputs[1], passes[1]), base[1])
+    later5 = complement_clamps(steady_design(run.rng, params, run.ident(5), inputs[5]), new5)
+    run.config(new1, 1)
+    run.config(later5, 5)
+    for design, region, slot in ((new1, 1, TRAFFIC_DROP_SLOT_REGION1), (later5, 5, last)):
+        data = pack(design, params)[slot]
+        run.extra(tdest(region, slot), data, frame_crc(tdest(region, slot), data) ^ 0x00000400)
+
     scenario = Scenario(params, "traffic", run.user_word())
     for r, design in enumerate(base):
         scenario.load(r, design)
@@ -149,6 +163,10 @@ def build_traffic(params, seed):
     scenario.swap(0x20, after(TRAFFIC_WAIT_REGION5, params.NSLOTS), LONG, run.drive(), name="region 5")
     scenario.load(6, new6)
     scenario.swap(0x40, after(TRAFFIC_WAIT_REGION6), SHORT, name="region 6")
+    scenario.load(1, new1)
+    scenario.swap(0x02, after(TRAFFIC_WAIT_REGION1), LONG, run.drive(), name="region 1 reloaded")
+    scenario.load(5, later5)
+    scenario.swap(0x20, after(TRAFFIC_WAIT_REGION5_RELOADED), LONG, run.drive(), name="region 5 reloaded")
     scenario.end((TAIL, TAIL))
     return run, scenario
 
@@ -214,6 +232,7 @@ def build_registers(params, seed):
 
 CFG_RESET_WAIT_MIDSWAP = 900
 CFG_RESET_WAIT_AFTER = 200
+CFG_RESET_WAIT_PAIR = 320
 
 
 def build_cfg_reset(params, seed):
@@ -237,6 +256,16 @@ def build_cfg_reset(params, seed):
     data = pack(base[0], params)[0]
     run.extra(tdest(0, 0), data, frame_crc(tdest(0, 0), data) ^ 1)
 
+    # Two pairs for regions 0 and 7, each unlike what runs before it
+    pair = {}
+    running = {0: base[0], 7: new[7]}
+    for name in ("regions 0 and 7, reset after X + 2", "regions 0 and 7, reset after X + 3"):
+        pair[name] = {r: complement_clamps(steady_design(run.rng, params, run.ident(r), flow_inputs(r)), running[r])
+                      for r in (0, 7)}
+        running = pair[name]
+        run.config(pair[name][0], 0)
+        run.config(pair[name][7], 7)
+
     scenario = Scenario(params, "cfg_reset", run.user_word())
     for r, design in enumerate(base):
         scenario.load(r, design)
@@ -246,6 +275,18 @@ def build_cfg_reset(params, seed):
     scenario.swap(0x08, after(CFG_RESET_WAIT_MIDSWAP), SHORT, name="region 3 across a reset")
     scenario.swap(0xC0, (CFG_RESET_WAIT_AFTER, CFG_RESET_WAIT_AFTER + 260), SHORT,
                   name="regions 6 and 7 after the resets")
+
+    # Regions 0 and 7 swapped together with a reset in the swap window. A
+    # reset that falls after edge X + 2 of the write comes after the request
+    # has risen, so both regions swap. The bench also resets just after X,
+    # which swaps neither and so needs no event here.
+    for name in ("regions 0 and 7, reset after X + 2", "regions 0 and 7, reset after X + 3"):
+        scenario.load(0, pair[name][0])
+        scenario.load(7, pair[name][7])
+        scenario.swap(0x81, after(CFG_RESET_WAIT_PAIR), SHORT, name=name)
+    scenario.load(0, base[0])
+    scenario.load(7, new[7])
+    scenario.swap(0x81, after(CFG_RESET_WAIT_PAIR), SHORT, name="regions 0 and 7 after the resets")
     scenario.end((TAIL, TAIL))
     return run, scenario
 
@@ -323,15 +364,21 @@ def build_workload(params, seed):
 # configurations and streams it right after the previous window, so the
 # gap to the next F1 varies with the frame count and is drawn wide. Every
 # region starts afresh at each swap, so the windows stay checked.
-SWEEP_WINDOW = 40
+# The window runs on after the drive, because a crossbar decode fault
+# mostly shows at user_out only once user_in has moved the links.
+SWEEP_WINDOW = 96
 SWEEP_GAP = (140, 300)
 SWEEP_DRIVE_START = 30
-SWEEP_DRIVE_LENGTH = 4
+SWEEP_DRIVE_LENGTH = 48
 
 
 def build_sweep(params, seed):
     run = Run("sweep", params, seed)
     base = [sweep_design(run.rng, params, run.ident(r)) for r in range(REGIONS)]
+    # Below a width of 64 the channel leaves sources out at every step, and
+    # the flops left out have too few readers for the search to succeed
+    if params.W >= 64:
+        observe_sweep(run.rng, base, params)
     for r, design in enumerate(base):
         run.config(design, r)
 
@@ -340,15 +387,36 @@ def build_sweep(params, seed):
     for step in range(sweep_length(params)):
         for r in range(REGIONS):
             scenario.load(r, sweep_step(base[r], params, step))
-        # The last value holds through most of the next window. Its bits are
-        # 1 three times in four, so that a crossbar choice stuck at 0 on a
-        # wire that carries user_in is seen in most steps.
+        # Every user_in bit takes both values within the drive. The last
+        # value holds into the next window, and its bits are 1 three times
+        # in four, so that a crossbar choice stuck at 0 on a wire that
+        # carries user_in is also seen before the drive.
         drive = [run.user_word() for _ in range(SWEEP_DRIVE_LENGTH)]
+        drive[1] = drive[0] ^ ((1 << USER_BITS) - 1)
         drive[-1] |= run.user_word()
         scenario.swap(0xFF, gap, SWEEP_WINDOW, drive, name=f"step {step}", drive_start=SWEEP_DRIVE_START,
                       marked=False)
         gap = SWEEP_GAP
     scenario.end((TAIL, TAIL))
+    return run, scenario
+
+
+# Frames with a bad CRC, enough to carry CRC_ERRORS past bit 14, and the
+# fabric edge at which the run ends. The regions are never swapped, so
+# user_out stays 0 throughout.
+COUNTERS_DROPS = (1 << 14) + 16
+COUNTERS_END = 30000
+
+
+def build_counters(params, seed):
+    run = Run("counters", params, seed)
+    design = random_design(run.rng, params, run.ident(0))
+    run.config(design, 0)
+    data = pack(design, params)[1]
+    run.extra(tdest(0, 1), data, frame_crc(tdest(0, 1), data) ^ 0x00020000)
+
+    scenario = Scenario(params, "counters", run.user_word(), samples=2)
+    scenario.end((COUNTERS_END - 8, COUNTERS_END))
     return run, scenario
 
 
@@ -361,4 +429,5 @@ BUILDERS = {
     "fabric_reset": build_fabric_reset,
     "workload": build_workload,
     "sweep": build_sweep,
+    "counters": build_counters,
 }

@@ -164,8 +164,11 @@ class Scenario:
                     for offset, step in enumerate((CLAMP, LOAD_ENABLE, LOAD, RELEASE)):
                         for r, compiled in event.compiled.items():
                             events[s].setdefault(clamp + offset, []).append((s, r, step, compiled))
+                    # Each value holds for one cycle, and the last until the next drive
+                    first = clamp + event.drive_start
                     for t, value in enumerate(event.drive):
-                        user_in[s, clamp + event.drive_start + t:] = int_to_bits(value)
+                        last = first + t + 1 if t + 1 < len(event.drive) else horizon
+                        user_in[s, first + t:last] = int_to_bits(value)
                 elif entry[0] == "reset":
                     for n in range(entry[2], entry[3]):
                         resets.setdefault(n, []).append(s)
