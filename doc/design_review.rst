@@ -177,8 +177,8 @@ Plan review
        pad, and the drop limit split as 0.6% for the tile and 1.8% for the
        top at the virus power.
      - The top's IR run with the bump map as sources, and IR maps of both
-       levels. Result: the top drops 1.09% (VDD) and 1.12% (VSS) of its
-       1.8%, and the two levels add to 1.84% at 1.25 times the virus
+       levels. Result: the top drops 0.54% (VDD) and 0.56% (VSS) of its
+       1.8%, and the two levels add to 1.42% at 1.25 times the virus
        power.
    * - R16
      - The critical-path estimate left out about 200 ps of real loads.

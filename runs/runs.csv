@@ -10,3 +10,5 @@ tile-signoff-pass,tile,80,whole sign-off PASS,85.1 (sign-off; both clocks),0,see
 fabric-signoff-2,fabric,80,whole sign-off: 29 passed; faults configuration error,87.0 (sign-off; both clocks),0,see fabric_clk,9.8 (sign-off),none,0,68229 die,0841daa,signoff-runs.rst
 tile-scan-reorder,tile,80,whole sign-off PASS; chains after the tree,51.0 (sign-off; both clocks),0,see fabric_clk,5.4 (sign-off),none,0,6390 die; 58.5% routed,bee00ab,scan-hold.rst
 fabric-over-reordered-tile,fabric,80,whole sign-off PASS (30 checks),66.6 (sign-off; both clocks),0,see fabric_clk,6.3 (sign-off),none,0,68229 die,bee00ab,signoff-runs.rst
+release-tile,tile,80,clean checkout make signoff: SIGNOFF PASS,51.0 (sign-off; both clocks),0,see fabric_clk,5.4 (sign-off),none,0,6390 die; 58.5% routed,362e32f,signoff-runs.rst
+release-fabric,fabric,80,clean checkout make signoff: SIGNOFF PASS,73.3 (sign-off; both clocks),0,see fabric_clk,9.6 (sign-off),none,0,68229 die,362e32f,signoff-runs.rst

@@ -186,3 +186,43 @@ where the reordered chains and the power recovery left the densest rows.
 Summed at 1.25 times the power the drops are 1.86% (VDD) and 2.07% (VSS),
 within 3% (``make ir-budget``). Flat timing of the two layouts gave
 +37.7 ps setup and +6.1 ps hold, inside a tile, on the flow's extraction.
+
+Release: both levels from one clean checkout
+--------------------------------------------
+
+Commit 362e32f was cloned into an empty folder with an empty ``build/``,
+and ``make signoff`` laid out the tile and the top (3 min 53 s for both;
+their DEFs were identical to those of the working folder), ran the whole
+sign-off of each and then the own checks on the same layouts::
+
+    SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+    own: pass  scan-shift-tile
+    own: pass  scan-shift-fabric
+    own: pass  four-state
+    own: pass  flat-timing
+    own: FAIL  check-targets    utilisation 58.5% (54% at the floorplan, 53.5% to 58% placed)
+    own: pass  ir-maps
+    own: pass  ir-budget        VDD 1.204%, VSS 1.418% at 1.25 times the power (at most 3%)
+    own: FAIL  hot-spots        47 hot spots: 42 tile windows, 5 tiles over the top's clock threshold
+
+The ``lock`` check had nothing to compare in that folder, and passes in the
+project's own folder. The tile's bench, coverage and mutants ran with the
+nine bench runs, ``counters`` among them; the top's mutants caught 29 of 30
+and 20 of 20 in control logic (the survivor is the ``REGION_ID`` decode bit
+of ``doc/design_review.rst``). ``make handoff`` then wrote all 33 files of
+the hand-off in the same folder.
+
+=========================  ==========  ==========  ==========
+Figure                     tile        top         limit
+=========================  ==========  ==========  ==========
+setup slack                +51.0 ps    +73.3 ps    0
+hold slack                 +5.4 ps     +9.6 ps     0
+drop, VDD                  0.424%      0.539%      0.6% / 1.8%
+drop, VSS                  0.570%      0.564%      0.6% / 1.8%
+power on the virus (TT)    8.50 mW     73.81 mW
+mutants, all / control     29/30, 20/20  29/30, 20/20
+=========================  ==========  ==========  ==========
+
+Flat timing of the two layouts gave +37.6 ps setup and +6.1 ps hold, both
+inside a tile. The maps of this run are ``runs/images/ir_*.png``.

@@ -4,19 +4,19 @@ fabric,bench_clamp_cycles_shortest,3
 fabric,bench_cycles_per_frame,1
 fabric,bench_swap_ack_cycles,18.92
 fabric,bench_virus_start_ns,374.632
-fabric,cell_area_um2,1200.21
+fabric,cell_area_um2,1233.72
 fabric,core_area_um2,68229
 fabric,die_area_um2,68229
 fabric,excepted_endpoints,760
 fabric,exceptions,33
-fabric,hold_slack_ns,0.006312
+fabric,hold_slack_ns,0.009612
 fabric,max_delays_ns,2.24
 fabric,period_ns,1.16257
-fabric,power_mw,73.5101
-fabric,setup_slack_ns,0.06659
+fabric,power_mw,73.8088
+fabric,setup_slack_ns,0.073264
 fabric,synth_cells,3962
 fabric,timed_endpoints,6688
-fabric,wire_length_um,149945
+fabric,wire_length_um,149750
 tile,bench_clamp_cycles_longest,3
 tile,bench_clamp_cycles_shortest,3
 tile,bench_cycles_per_frame,1
