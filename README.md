@@ -78,7 +78,7 @@ sign-off run of each level.
 | SLVT share | at most 25% of cells | tile 4.6%, top 17.6% | check-targets |
 | Static IR drop at the virus | 0.6% tile, 1.8% top (3% at 1.25 times) | tile 0.424% VDD, 0.570% VSS; top 0.539% VDD, 0.564% VSS; 1.20% (VDD) and 1.42% (VSS) summed at 1.25 times | whole sign-off; ir-budget |
 | Power on the virus | | tile 8.50 mW, whole fabric 73.81 mW, at TT | whole sign-off of each level |
-| CI | about 20 minutes | 23 steps in 690 s on a clean clone (commit a14116c) | .ci/run |
+| CI | about 20 minutes | 23 steps in 832 s on a clean clone with an empty HOME (commit 7bcbea5; 690 s at a14116c, before the counters run) | .ci/run |
 
 What is closed:
 
