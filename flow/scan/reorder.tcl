@@ -167,6 +167,60 @@ foreach inst $scan_flops {
   }
 }
 
+# Fit the step model's three bases to the old order's steps on this tree
+#
+# The bases depend on the tree's own skew between leaves and branches, which
+# moves with the placement: one fit made on another tree left ten times the
+# short steps that it foretold. The old order's direct steps from flop to
+# flop are timed at FF, and each base is the mean of their slack less the
+# arrival and distance terms, by relation.
+set facts [dict create]
+dict for {clock members} $flops {
+  foreach member $members {
+    dict set facts [lindex $member 0] $member
+  }
+}
+with_output_to_variable ends {
+  report_checks -path_delay min -scene fast -to [get_pins -hierarchical */SI] -group_path_count 100000 \
+    -endpoint_path_count 1 -format end
+}
+set measured [dict create]
+foreach line [split $ends "\n"] {
+  if {[regexp {^(\S+)/SI \(SDF\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> name slack]} {
+    dict set measured $name $slack
+  }
+}
+set sums {leaf 0.0 branch 0.0 across 0.0}
+set counts {leaf 0 branch 0 across 0}
+set um [ord::microns_to_dbu 1.0]
+foreach inst $scan_flops {
+  set name [string map {\\ {}} [$inst getName]]
+  set driver [net_driver [[$inst findITerm SI] getNet]]
+  if {$driver eq "" || ![dict exists $facts $driver] || ![dict exists $measured $name]} continue
+  lassign [dict get $facts $driver] - x0 y0 group0 leaf0 arrival0
+  lassign [dict get $facts $inst] - x1 y1 group1 leaf1 arrival1
+  if {$leaf0 eq $leaf1} {
+    set relation leaf
+  } elseif {$group0 eq $group1} {
+    set relation branch
+  } else {
+    set relation across
+  }
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($um)}]
+  set rest [expr {[dict get $measured $name] - 1.15 * ($arrival0 - $arrival1) - 0.5 * $distance}]
+  dict set sums $relation [expr {[dict get $sums $relation] + $rest}]
+  dict incr counts $relation
+}
+set bases {leaf 15.8 branch 12.3 across 5.6}
+foreach relation {leaf branch across} {
+  if {[dict get $counts $relation] >= 20} {
+    dict set bases $relation [expr {[dict get $sums $relation] / [dict get $counts $relation]}]
+  }
+}
+puts [format "Scan chains: step bases %.1f ps on one leaf, %.1f ps on one branch and %.1f ps across branches, from %d, %d and %d steps" \
+  [dict get $bases leaf] [dict get $bases branch] [dict get $bases across] \
+  [dict get $counts leaf] [dict get $counts branch] [dict get $counts across]]
+
 # Take every scan input and chain end off its net, and remove the buffers
 # that only the old order needed
 set old_nets {}
@@ -204,16 +258,18 @@ foreach net [lsort -unique $old_nets] {
 # the nearest flop whose scan path keeps its hold slack. The slack of a step
 # from A to B at the fast corner is estimated from the placed tree as
 #   base + 1.15 (early arrival at A - early arrival at B) + 0.5 ps/um x distance
-# with base 15.8 ps on one leaf, 12.3 ps on two leaves of one branch and
-# 5.6 ps across branches (fit to 4,385 scan paths of this tile, 3.4 ps rms).
-# A step under 9 ps, the repair's hold margin and that error, counts as 20 um
-# of wire, about the cost of the buffers it would take.
-set step_least 9.0
+# with the bases fitted above (15.8 ps on one leaf, 12.3 ps on two leaves of
+# one branch and 5.6 ps across branches on the tree where the terms were
+# first fitted to 4,385 scan paths, 3.4 ps rms).
+# A step under 15 ps counts as 20 um of wire, about the cost of the buffers
+# it would take. The 15 ps cover the repair's 6 ps hold margin, the fit's
+# error and the 5 to 6 ps that steps across branches lose from the tree's
+# estimate to global route, where most of their buffers went in at 9 ps.
+set step_least 15.0
 set step_penalty [ord::microns_to_dbu 20.0]
 set report {}
 set crossings 0
 set new_length 0
-set um [ord::microns_to_dbu 1.0]
 dict for {clock members} $flops {
   set members [lsort -integer -index 1 $members]
   set count [llength $members]
@@ -245,11 +301,11 @@ dict for {clock members} $flops {
       foreach member $left {
         set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
         if {[lindex $member 4] eq $leaf} {
-          set base 15.8
+          set base [dict get $bases leaf]
         } elseif {[lindex $member 3] eq $group} {
-          set base 12.3
+          set base [dict get $bases branch]
         } else {
-          set base 5.6
+          set base [dict get $bases across]
         }
         set slack [expr {$base + 1.15 * ($arrival - [lindex $member 5]) + 0.5 * $distance / $um}]
         set cost [expr {$slack < $step_least ? $distance + $step_penalty : $distance}]
