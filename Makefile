@@ -111,7 +111,10 @@ $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc &: $(TILE_STAMPS)/cts
 	$(TILE_FLOW) run RUN_SCRIPT=scripts/clock_report.tcl CLOCK_STAGE=4_cts RUN_LOG_NAME_STEM=clock_report_cts
 	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/timing.tcl TIMING_STAGE=4_cts RUN_LOG_NAME_STEM=timing_cts
 
-# Global route, with repair on its estimates
+# Global route, with repair on its estimates. The last incremental route may
+# leave an edge over the capacity that the layer adjustments leave to it
+# only where the edge still has free tracks for the detailed router, as the
+# router's last GRT-9010 message tells.
 global-route-tile: $(TILE_RESULTS)/5_1_grt.odb
 
 $(TILE_STAMPS)/global-route: $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc flow/tile/config.mk \
@@ -121,7 +124,8 @@ $(TILE_STAMPS)/global-route: $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/global-route
 	rm -f $(TILE_REPORTS)/congestion*.rpt
 	$(TILE_FLOW) do-5_1_grt
-	@if [ -s $(TILE_REPORTS)/congestion_post_recover_power.rpt ]; then \
+	@if [ -s $(TILE_REPORTS)/congestion_post_recover_power.rpt ] && ! grep 'GRT-9010' $(TILE)/logs/asap7/efpga_tile/base/5_1_grt.log \
+	  | tail -n 1 | grep -q 'all have free tracks'; then \
 	  echo "global route overflows, see $(TILE_REPORTS)/congestion_post_recover_power.rpt"; exit 1; fi
 	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/timing.tcl TIMING_STAGE=5_1_grt RUN_LOG_NAME_STEM=timing_global_route
 

@@ -43,9 +43,11 @@ export PLACE_DENSITY                 = 0.62
 
 # Clock tree, built from the clock pins at the south edge's centre. Skew is
 # bounded so that the registers on port paths stay near the mean arrival
-# that the port budgets count from.
+# that the port budgets count from. At 25 ps over the 4.5 um M5 straps the
+# tree builder made 40% more buffers and a tree 30 ps longer, and 30 ps
+# keeps the port registers well inside their 58 ps.
 export PRE_CTS_TCL            = flow/tile/clock_wires.tcl
-export CTS_ARGS               = -max_skew 25 -max_slew 45
+export CTS_ARGS               = -max_skew 30 -max_slew 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/tile/cts.tcl
 

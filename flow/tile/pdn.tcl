@@ -9,13 +9,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 under every row, straps on M5 and M6. The M5 straps are
 # nearly twice the minimum width: at the minimum, the switch-network band
 # across the middle of the tile dropped 0.69% at the virus power against
-# its 0.6% share, and at this width 0.38%.
+# its 0.6% share, and at this width 0.38%. Most of what remains is in the
+# rails between the via stacks, where the band's repeaters drew their
+# current, so the M5 straps stand 4.5 um apart rather than 5.4 um.
 # The M6 straps are the tile's supply pins. The top's M7 straps land on them
 # from above, so nothing of the grid reaches the tile's edge.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 0.072 -pitch 4.5 -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Vias down the stack
