@@ -35,15 +35,16 @@ add_pdn_stripe -grid fabric -layer M7 -width 0.544 -spacing 0.456 -pitch [fabric
 #
 # M9 straps come in pairs every 10 um, VDD 2.5 um west of each bump column
 # and VSS 2.5 um east of it, so every 16 um pad covers two straps of its own
-# supply whichever net it carries. M8 and M9 carried more than half of the
-# top's drop at 1.6 um every 10 um. M9 is now 3.2 um wide. M8 may be at most
-# 2 um wide in the kit, so its pairs stand every 5 um instead, 1.5 um wide
-# with the 1 um spacing of wide wires.
+# supply whichever net it carries. The current runs from the tiles' centres
+# along M8 to the straps under the pads, and M8 carried about two thirds of
+# the top's drop once M9 was 3.2 um wide. Both layers are therefore as full
+# as the kit allows: M8 at its 2 um maximum width and M9 just under the
+# deck's 4 um, each with the 1 um spacing of wide wires.
 set pair_pitch [fabric_dbu 10.0]
 set vdd_centre [expr { ($fabric_geometry(bump_x) - [fabric_dbu 2.5]) % $pair_pitch }]
 set m9_offset [fabric_um $vdd_centre]
-add_pdn_stripe -grid fabric -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0
-add_pdn_stripe -grid fabric -layer M9 -width 3.2 -spacing 1.8 -pitch 10.0 -offset $m9_offset
+add_pdn_stripe -grid fabric -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid fabric -layer M9 -width 3.9 -spacing 1.1 -pitch 10.0 -offset $m9_offset
 
 # Add the vias
 #
