@@ -76,9 +76,10 @@ east neighbour across the channel.
 Power
 ~~~~~
 
-The tile's grid has M1 and M2 rails under the rows and M5 and M6 straps.
-Its supply pins are the M6 straps, on which the top's M7 straps land.
-Signals route on M2 to M6.
+The tile's grid has M1 and M2 rails under the rows, M5 straps every 4.5 um
+and M6 straps every 5.4 um, each a VDD and VSS pair. Its supply pins are
+the M6 straps, on which the top's M7 straps land. Signals route on M2 to
+M6.
 
 Hot spots
 ^^^^^^^^^
@@ -145,19 +146,19 @@ clock, setup  21.3 ps / (1.25 x 230 ps) = 7.4%      52
 Hold sets the clock threshold of the tile. Rounded down, it is 1.85%
 (13.0 mV) of VDD drop and VSS rise together.
 
-On the tile of the third sign-off run in ``runs/signoff-runs.rst`` the
-hot windows lay in the switch-network band across the middle (y from 27 to
-38 um), in the rows along the south edge and in one window at the north
-edge, at 2.1 to 2.63 mV. Their worst cells are repeaters that repair added
-(``rebuffer`` cells), and the current of their rows runs along the M1 and
-M2 rails to M5 straps 5.4 um apart. The branch currents of that run, times
-the resistance of each piece of the grid, put 1.5 mV of the worst node's
-2.63 mV on the rails, 0.2 mV on the M5 strap and about 0.9 mV on the vias
-from M2 up to M6. With the scan chains ordered over the clock tree, the
-same band holds 20 hot windows on VDD and 22 on VSS, the worst at 2.97 and
-3.99 mV. Denser M5 straps cleared them in side builds but overflowed
-global route in the band (``runs/hot-spots.rst``), so they stay open. No
-clock cell is near its threshold. The worst is at 5.1 mV, 40% of it.
+With M5 straps 5.4 um apart, the tile of release 1.0 held 20 hot windows
+on VDD and 22 on VSS, the worst at 2.97 and 3.99 mV, in the switch-network
+band across the middle and along the south edge. Their worst cells are
+repeaters that repair added (``rebuffer`` cells), and the current of their
+rows runs along the M1 and M2 rails to the via stacks under the M5 straps.
+The rails carry most of that drop: with M1 and M2 taken as ideal, the worst
+VSS node of that run falls from 3.99 to 1.13 mV, with the vias from M2 to M5
+ideal to 2.19 mV, and with M5 and M6 ideal only to 3.79 mV. The M5 straps
+therefore stand 4.5 um apart, which shortens the rails' runs to the stacks
+by a sixth. On the tile of the sign-off run in ``runs/signoff-runs.rst``
+no window is hot, the worst at 2.01 mV (VDD) and 1.93 mV (VSS), and the
+worst clock cell is at 2.8 mV, a fifth of its threshold
+(``runs/hot-spots.rst``).
 
 Top level
 ---------
@@ -207,8 +208,8 @@ Hot spots
 ^^^^^^^^^
 
 The top's hot spots follow the tile's definitions (see the tile's Power
-section). A window is 10 um square, the pitch of the M8 and M9 straps of
-each supply. The top balances its registers to the tiles' registers, so
+section). A window is 10 um square, the pitch of the M9 straps of each
+supply. The top balances its registers to the tiles' registers, so
 its clock insertion is that of the whole fabric, 255 ps at FF and 405 ps
 at SS on cfg_clk (the mean register arrival in the clock report,
 ``fabric_clocks_6_final.txt``, of the layout of the top's second sign-off
@@ -237,8 +238,15 @@ more than half. The top's M9 straps are therefore 3.2 um wide, its M8
 straps come in pairs every 5 um, and its M7 straps stand at a 24th of the
 tile column pitch with one pair straddling each tile's centre line. That
 halved the top's drop, to 3.81 mV on VDD and 3.99 mV on VSS, and left no
-hot window and no hot clock cell. Five tiles stay up to 0.8 mV above the
-clock threshold (``runs/hot-spots.rst``).
+hot window and no hot clock cell, but five tiles up to 0.8 mV above the
+clock threshold. The current then ran from the tiles' centres along M8 to
+the M9 straps under the pads, and M8 carried about two thirds of the drop
+(the analysis repeated with M8 at a resistance near zero fell from 3.77 to
+1.36 mV). M8 is therefore at its widest, 2 um every 6 um for each pair,
+and M9 3.9 um wide. On the top of the sign-off run in
+``runs/signoff-runs.rst`` the drop is 3.30 mV on VDD and 3.21 mV on VSS,
+the worst tile stands at 6.40 mV, and no window, clock cell or tile is a
+hot spot (``runs/hot-spots.rst``).
 
 Clocking
 --------

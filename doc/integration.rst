@@ -106,8 +106,8 @@ north   M5     192   ``user_in`` (96), ``user_out`` (96)
 ======  =====  ====  =============================================================
 
 The top routes signals up to M7. Its grid adds horizontal M8 straps
-(1.5 um wide, one VDD and one VSS in every 5 um) and vertical M9 straps
-(3.2 um wide) in pairs every 10 um, with VDD 2.5 um west of each bump
+(2 um wide, one VDD and one VSS in every 6 um) and vertical M9 straps
+(3.9 um wide) in pairs every 10 um, with VDD 2.5 um west of each bump
 column and VSS 2.5 um east of it, so every pad covers two straps of its own
 supply.
 
@@ -287,18 +287,19 @@ IR drop at the virus load
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The maps show the static drop that the whole sign-off runs computed at the
-virus load, at the typical corner and 0.70 V: ``tile-signoff-pass`` for the
-tile and ``fabric-signoff-2`` for the top (``runs/runs.csv``). The power is
-that of the whole level, and the top counts each tile at the power of the
-tile's own run. Positions are in um from the level's lower left corner.
+virus load, at the typical corner and 0.70 V: ``m5-tile`` for the tile and
+``m5-fabric`` for the top (``runs/runs.csv``, layouts of commit e7905f1).
+The power is that of the whole level, and the top counts each tile at the
+power of the tile's own run. Positions are in um from the level's lower
+left corner.
 
 =======  ====  =======  ======  =======  ==========  ========================================
 Level    Rail  Drop mV  Drop %  Limit %  Power mW    Worst node
 =======  ====  =======  ======  =======  ==========  ========================================
-tile     VDD   2.63     0.376   0.6      8.72        ``rebuffer2058`` at 63.5, 33.8
-tile     VSS   2.50     0.358   0.6      8.72        ``rebuffer2122`` at 52.7, 33.5
-fabric   VDD   7.62     1.089   1.8      75.75       over ``u_tile_1`` at 191.6, 106.7
-fabric   VSS   7.81     1.116   1.8      75.75       over ``u_tile_6`` at 302.6, 34.1
+tile     VDD   2.01     0.287   0.6      8.30        ``rebuffer1711`` at 26.5, 3.0
+tile     VSS   1.93     0.275   0.6      8.30        ``rebuffer2839`` at 26.2, 3.2
+fabric   VDD   3.30     0.471   1.8      72.25       over ``u_tile_1`` at 191.6, 106.7
+fabric   VSS   3.21     0.459   1.8      72.25       ``output462`` at 464.8, 145.8
 =======  ====  =======  ======  =======  ==========  ========================================
 
 The two levels' drops add, and ``make ir-budget`` holds their sum at

@@ -12,3 +12,5 @@ tile-scan-reorder,tile,80,whole sign-off PASS; chains after the tree,51.0 (sign-
 fabric-over-reordered-tile,fabric,80,whole sign-off PASS (30 checks),66.6 (sign-off; both clocks),0,see fabric_clk,6.3 (sign-off),none,0,68229 die,bee00ab,signoff-runs.rst
 release-tile,tile,80,clean checkout make signoff: SIGNOFF PASS,51.0 (sign-off; both clocks),0,see fabric_clk,5.4 (sign-off),none,0,6390 die; 58.5% routed,362e32f,signoff-runs.rst
 release-fabric,fabric,80,clean checkout make signoff: SIGNOFF PASS,73.3 (sign-off; both clocks),0,see fabric_clk,9.6 (sign-off),none,0,68229 die,362e32f,signoff-runs.rst
+m5-tile,tile,80,whole sign-off PASS; M5 straps 4.5 um; fitted chain steps,51.3 (sign-off; both clocks),0,see fabric_clk,6.3 (sign-off),GR one edge within free tracks,0,6390 die; 58.03% routed,e7905f1,signoff-runs.rst
+m5-fabric,fabric,80,whole sign-off PASS (30 checks); M8 2 um and M9 3.9 um,82.4 (sign-off; both clocks),0,see fabric_clk,10.3 (sign-off),none,0,68229 die,e7905f1,signoff-runs.rst

@@ -114,3 +114,48 @@ flow setup / hold at final (ps)           +80.5 / +6.0    +37.7 / +6.1
 Sign-off figures of the new tile are in ``runs/signoff-runs.rst``. The
 routed utilisation stays 0.5 points over the check's ceiling, and
 ``signoff/pending`` keeps the row with this figure and cause.
+
+Further attempts
+----------------
+
+The hold buffers of the routed tile of the release were read by the
+register pin that each chain of buffers feeds. Scan inputs took about 430
+chains (257 in the shadow plane and 168 in the live plane), the frame input
+registers 134 and the link input registers 32. Most of the scan chains'
+buffers went in at global route, not after the tree: a step laid at 9 ps
+by the tree's estimate lost 5 to 6 ps when the clock nets took global
+route's wires. Each change below was built from the same placement in a
+side folder and routed (area of cells in um2, out of 6,039.9 um2 of core):
+
+=================================================  ===============  ===========  ===========
+Change                                             hold buffers,    area at GR   area routed
+                                                   tree + GR
+=================================================  ===============  ===========  ===========
+release layout (before)                            591 + 217        3,521        3,533
+port registers moved to leaves one or two          421 + 325        3,521        (not routed)
+buffers higher in the tree
+step bases fitted on each tree                     528 + 291        3,526        3,526
+fitted bases and 12 ps a step                      463 + 236        3,516        (not routed)
+fitted bases and 15 ps a step (kept)               515 + 77         3,514        3,514
+setup margin of -20 or -40 ps in the tree's        522 + 208        3,526        (not routed)
+repair
+power recovery after global route                  515 + 77         3,514        3,523
+M5 straps 4.5 um apart, skew bound 30 ps (kept,    440 + 233        3,505        3,505
+for the hot spots; ``runs/hot-spots.rst``)
+=================================================  ===============  ===========  ===========
+
+Moving the frame and link input registers to earlier leaves (a script that
+hung a copy of each leaf buffer one or two buffers higher) cut their hold
+buffers, but the frame bit lines then launched earlier into the shadow
+plane, and 49 of those paths fell under the margin in their place. The
+step model's bases, fitted once on an earlier tree, read 5.6 ps across
+branches where the tree of a denser M5 grid gave 2.1 ps, so the chains
+foretold 15 short steps and had 152. ``flow/scan/reorder.tcl`` now fits
+the bases on the old order's steps of the tree it works on, and asks
+15 ps of a step. Setup repair with a negative margin after the tree only
+moved the upsizing to global route, and a power recovery after global
+route gave back nothing once its repairs were legalised.
+
+The routed tile now holds 673 hold buffers (60.2 um2, against 967 and
+78.1 um2) and 3,505 um2 of cells, 58.03% of the core, within 0.03 points
+of the check's ceiling. ``signoff/pending`` keeps the row with this figure.

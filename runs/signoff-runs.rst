@@ -226,3 +226,45 @@ mutants, all / control     29/30, 20/20  29/30, 20/20
 
 Flat timing of the two layouts gave +37.6 ps setup and +6.1 ps hold, both
 inside a tile. The maps of this run are ``runs/images/ir_*.png``.
+
+Closer M5 straps, fitted chain steps and a fuller top grid
+----------------------------------------------------------
+
+The layouts of commit e7905f1 (the flow of b9f25eb, b74b5f9 and e7905f1:
+chain steps fitted on each tree, M5 straps every 4.5 um, a clock skew bound
+of 30 ps, and the top's M8 and M9 at the kit's widths) were built in the
+project's folder and signed off with ``make signoff-tile`` and
+``make signoff-fabric``, then the own checks ran on the same layouts::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    own: pass  scan-shift-tile
+    own: pass  scan-shift-fabric
+    own: pass  four-state
+    own: pass  flat-timing
+    own: FAIL  check-targets    utilisation 58.03% (54% at the floorplan, 53.5% to 58% placed)
+    own: pass  ir-maps
+    own: pass  ir-budget        VDD 0.948%, VSS 0.918% at 1.25 times the power (at most 3%)
+    own: pass  hot-spots        no hot spot at any level
+
+The fabric's DRC ran on 141 of the die's 705 windows; its 291,779 markers
+lie in 15 rules that stock blocks break too, which the check does not
+judge. The check passed with the wider M8 and M9 straps. Mutants caught 29 of 30 and 20 of 20 in
+control logic at each level. Both runs recorded their figures in
+``runs/signoff.csv``.
+
+=========================  ==========  ==========  ==========  ==========
+Figure                     tile        tile        top         top
+                           release     now         release     now
+=========================  ==========  ==========  ==========  ==========
+setup slack                +51.0 ps    +51.3 ps    +73.3 ps    +82.4 ps
+hold slack                 +5.4 ps     +6.3 ps     +9.6 ps     +10.3 ps
+drop, VDD                  0.424%      0.287%      0.539%      0.471%
+drop, VSS                  0.570%      0.275%      0.564%      0.459%
+power on the virus (TT)    8.50 mW     8.30 mW     73.81 mW    72.25 mW
+hold buffers               967         673
+routed utilisation         58.5%       58.03%
+=========================  ==========  ==========  ==========  ==========
+
+Flat timing of the two layouts gave +39.4 ps setup and +7.1 ps hold, both
+inside a tile. The maps are ``runs/images/ir_*.png``.

@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilisation [expr {100.0 * $cell_area / ([microns [$core dx]] * [microns [$core dy]])}]
-result [expr {$utilisation >= 53.5 && $utilisation <= 58.0}] [format "utilisation %.1f%% (54%% at the floorplan, 53.5%% to 58%% placed)" $utilisation]
+result [expr {$utilisation >= 53.5 && $utilisation <= 58.0}] [format "utilisation %.2f%% (54%% at the floorplan, 53.5%% to 58%% placed)" $utilisation]
 
 # SLVT share of the cells
 set share [expr {100.0 * $slvt / $cells}]

@@ -19,66 +19,64 @@ The specification is in `doc/`: start with `doc/interface.rst` and
 hot-spot thresholds, and `doc/integration.rst` tells chip integration what
 it gets and what it must provide.
 
-## Release 1.0
+## Status
 
-Release 1.0 is the commit tagged `v1.0`, which carries this README. Its
-layouts and runs come from commit 362e32f, which differs from it only in
-documents and run records. The RTL has been frozen since commit 75532c8.
-From a clean checkout of commit 362e32f, with an empty
-`build/`, `make signoff` laid out both levels to GDS, ran the whole sign-off
-of each and the project's own checks on the same layouts:
+The layouts of commit e7905f1 pass the whole sign-off of both levels. They
+were built in the project's folder from that commit's flow, and `make
+signoff-tile`, `make signoff-fabric` and the own checks ran on them:
 
-    SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS fabric: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
-    own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, ir-maps, ir-budget
-    own: FAIL  check-targets, hot-spots
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, ir-maps, ir-budget, hot-spots
+    own: FAIL  check-targets
 
-Both levels give `SIGNOFF PASS` from that one commit. The design as a
-whole is **not yet signed off**, because two of the project's own checks
-fail on the same layouts, and stay open in `signoff/pending`. The `lock`
-check had nothing to compare in the clean checkout's folder; it passes in
-the project's own folder and in CI.
+The design as a whole is **not yet signed off**, because one of the
+project's own checks fails on the same layouts and stays open in
+`signoff/pending`:
 
-- `check-targets`: the routed tile fills 58.5% of its core, against the
-  floorplan check's ceiling of 58% (`signoff/pending`). Ordering the scan
-  chains over the clock tree took it down from 60.6%. Most of the rest are
-  hold buffers on the input ports, whose hold budget starts at the mean
-  clock arrival, and the clock tree. Four further attempts are recorded in
-  `runs/scan-hold.rst`.
-- `hot-spots`: the tile keeps 42 grid windows above half its drop limit, in
-  the switch-network band (worst 3.99 mV, 0.57% against the 0.6% limit),
-  and five tiles stand up to 0.8 mV above the top's clock threshold. Denser
-  M5 straps in the tile overflowed global route in that band
-  (`runs/hot-spots.rst`).
+- `check-targets`: the routed tile fills 58.03% of its core, against the
+  floorplan check's ceiling of 58%. It was 60.6% before the scan chains
+  followed the clock tree and 58.5% at release 1.0. Its 673 hold buffers,
+  329 clock buffers and 1,237 repair buffers fill the rest, and the
+  attempts after release 1.0 are recorded in `runs/scan-hold.rst`.
 
-The release bars (`make release`, `signoff run --release` at both levels)
-were not run, because `signoff/pending` is not empty. The hand-off goes on
-from these routed databases.
+The hot spots that release 1.0 left open are cleared at both levels
+(`runs/hot-spots.rst`): the tile's M5 straps stand 4.5 um apart, which took
+its drop from 0.570% to 0.287% and left no hot window, and the top's M8 and
+M9 straps are as wide as the kit allows, which brought every tile's pins
+under the top's clock threshold. The release bars (`make release`, `signoff
+run --release` at both levels) were not run, because `signoff/pending` is
+not empty.
+
+Release 1.0 is the commit tagged `v1.0`. Its layouts came from a clean
+checkout of commit 362e32f; `runs/signoff-runs.rst` keeps that run. The RTL
+has been frozen since commit 75532c8.
 
 ## Targets and results
 
-Figures come from the clean-checkout run of commit 362e32f unless the
-table says otherwise. `runs/runs.csv` lists every run, each `.rst` beside it
-records one, and `runs/signoff.csv` holds the figures of the last whole
-sign-off run of each level.
+Figures come from the runs of commit e7905f1's layouts unless the table says
+otherwise. `runs/runs.csv` lists every run, each `.rst` beside it records
+one, and `runs/signoff.csv` holds the figures of the last whole sign-off run
+of each level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, setup at SS with 5% OCV | 860.16 MHz (1.16257 ns) | tile +51.0 ps, top +73.3 ps, flat +37.6 ps | whole sign-off of each level; flat-timing |
-| Hold, every corner | no negative slack | tile +5.4 ps, top +9.6 ps, flat +6.1 ps | same |
+| Fabric clock, setup at SS with 5% OCV | 860.16 MHz (1.16257 ns) | tile +51.3 ps, top +82.4 ps, flat +39.4 ps | whole sign-off of each level; flat-timing |
+| Hold, every corner | no negative slack | tile +6.3 ps, top +10.3 ps, flat +7.1 ps | same |
 | Configuration clock | 500 MHz | met at both levels and flat | same |
-| Tile size | about 26,000 cells | 21,544 synthesised, 23,737 routed, at `W` = 80, the width nearest 26,000 | runs/cell_counts.csv, whole sign-off |
-| Top size | about 10,000 cells of its own | 3,962 synthesised, 10,359 routed | whole sign-off of the top |
-| Tile outline | 1.6:1 at 54% utilisation | 101.142 x 63.180 um (1.60:1, goal 6,330 to 6,400 um2 met), 54.0% at the floorplan, 58.5% routed (own ceiling 58%) | whole sign-off; check-targets |
+| Tile size | about 26,000 cells | 21,544 synthesised, 23,351 routed, at `W` = 80, the width nearest 26,000 | runs/cell_counts.csv, whole sign-off |
+| Top size | about 10,000 cells of its own | 4,025 synthesised, 10,158 routed | whole sign-off of the top |
+| Tile outline | 1.6:1 at 54% utilisation | 101.142 x 63.180 um (1.60:1, goal 6,330 to 6,400 um2 met), 54.0% at the floorplan, 58.03% routed (own ceiling 58%) | whole sign-off; check-targets |
 | Top outline and channels | channels at most 10 um | 466.2 x 146.3 um, channels 9.882 and 9.720 um | check-targets |
 | Frame throughput | 1 frame per configuration cycle | 1.000 cycles per frame | bench |
 | Swap time | at most 24 fabric cycles | 18.92, worst over all runs | bench |
 | Clamp window | exactly 3 fabric cycles | 3 shortest, 3 longest | bench |
 | Mutants, all modules / control | 85% / 70% | top 29 of 30 / 20 of 20; tile 29 of 30 / 20 of 20 | sign-off mutants |
-| SLVT share | at most 25% of cells | tile 4.6%, top 17.6% | check-targets |
-| Static IR drop at the virus | 0.6% tile, 1.8% top (3% at 1.25 times) | tile 0.424% VDD, 0.570% VSS; top 0.539% VDD, 0.564% VSS; 1.20% (VDD) and 1.42% (VSS) summed at 1.25 times | whole sign-off; ir-budget |
-| Power on the virus | | tile 8.50 mW, whole fabric 73.81 mW, at TT | whole sign-off of each level |
-| CI | about 20 minutes | 23 steps in 832 s on a clean clone with an empty HOME (commit 7bcbea5; 690 s at a14116c, before the counters run) | .ci/run |
+| SLVT share | at most 25% of cells | tile 4.1%, top 18.9% | check-targets |
+| Static IR drop at the virus | 0.6% tile, 1.8% top (3% at 1.25 times) | tile 0.287% VDD, 0.275% VSS; top 0.471% VDD, 0.459% VSS; 0.95% (VDD) and 0.92% (VSS) summed at 1.25 times | whole sign-off; ir-budget |
+| Hot spots | cleared in the grid and the clock tree | none at either level: tile worst window 2.01 mV (half its limit is 2.1 mV), worst tile at the top 6.40 mV (threshold 6.65 mV) | hot-spots |
+| Power on the virus | | tile 8.30 mW, whole fabric 72.25 mW, at TT | whole sign-off of each level |
+| CI | about 20 minutes | 23 steps in 832 s on a clean clone with an empty HOME (commit 7bcbea5) | .ci/run |
 
 What is closed:
 
@@ -88,11 +86,11 @@ What is closed:
 - RTL of both levels, frozen at commit 75532c8
 - the bench: nine runs pass at `W` = 80 and 48, with coverage and mutants;
   of the top's mutant survivors, the one left cannot reach any port
-- `SIGNOFF PASS` at both levels from one commit, with flat timing, scan shift
-  through every chain at both levels, the four-state reset check, the
-  barred-cell check and the IR budget passing on the same layouts
-- the top's grid, which halved its drop and cleared its hot windows and
-  clock cells (`runs/hot-spots.rst`)
+- `SIGNOFF PASS` at both levels on layouts of one commit, with flat timing,
+  scan shift through every chain at both levels, the four-state reset check,
+  the barred-cell check, the IR budget and the hot-spot check passing on the
+  same layouts
+- the hot spots of both grids and both clock trees (`runs/hot-spots.rst`)
 - hand-off views, the power virus as loader frames, and the IR maps
   (`make handoff`)
 - stages that rebuild on content, so a fresh checkout over an old `build/`
@@ -100,8 +98,7 @@ What is closed:
 
 What is open:
 
-- the tile's routed utilisation, 58.5% against the own 58% ceiling
-- the tile's grid hot spots and five tiles over the top's clock threshold
+- the tile's routed utilisation, 58.03% against the own 58% ceiling
 
 ## Tools
 
