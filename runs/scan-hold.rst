@@ -156,6 +156,31 @@ the bases on the old order's steps of the tree it works on, and asks
 moved the upsizing to global route, and a power recovery after global
 route gave back nothing once its repairs were legalised.
 
-The routed tile now holds 673 hold buffers (60.2 um2, against 967 and
-78.1 um2) and 3,505 um2 of cells, 58.03% of the core, within 0.03 points
-of the check's ceiling. ``signoff/pending`` keeps the row with this figure.
+That tile held 673 hold buffers (60.2 um2, against 967 and 78.1 um2) and
+3,505 um2 of cells, 58.03% of the core, still 0.03 points over the check's
+ceiling.
+
+Area given back on the routed tile
+----------------------------------
+
+The repairs before routing size cells on wires that are more pessimistic
+than extraction: on that tile the flow's final setup read +39.4 ps and
+sign-off +51.3 ps. ``flow/tile/eco.tcl`` now gives back size and threshold
+on the routed tile, on its extracted wires, wherever setup keeps
+``ECO_RECOVER_SETUP`` in hand and hold keeps the repair's 6 ps, and routes
+the touched nets again. Release 1.0 had tried this with no setup in hand
+and missed setup by 1.1 ps once the nets were routed again. Routed in side
+folders:
+
+======================  ==============  =============  ==========  =============
+Setup kept by the       cells resized   flow setup /   cells       utilisation
+recovery                (down, to LVT)  hold after     (um2)
+======================  ==============  =============  ==========  =============
+none (before)           0               +39.4 / +7.1   3,505       58.03%
+20 ps                   612, 369        +14.0 / +6.7   3,483       57.67%
+35 ps (kept)            583, 330        +20.0 / +6.5   3,484       57.68%
+======================  ==============  =============  ==========  =============
+
+The 2,063 nets routed again took about 15 ps of the setup that the
+recovery kept, so 35 ps leaves about 20 ps on the flow's extraction for
+nearly the same area.

@@ -61,6 +61,10 @@ export HOLD_SLACK_MARGIN  = 6
 # Global route layer adjustments
 export PRE_GLOBAL_ROUTE_TCL = flow/tile/route.tcl
 
-# Routed timing ECO: it runs where setup misses, or where hold keeps less
-# than 4 ps in hand, the least that the top's flat timing needs
-export ECO_HOLD_LEAST = 4
+# Routed ECO. It gives back size and threshold where setup on the extracted
+# wires keeps 35 ps in hand: the nets that it routes again took about 15 ps
+# of that, and sign-off has read setup about 12 ps better than this stage.
+# It repairs where setup misses, or where hold keeps less than 4 ps in hand,
+# the least that the top's flat timing needs.
+export ECO_RECOVER_SETUP = 35
+export ECO_HOLD_LEAST    = 4

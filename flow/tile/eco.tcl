@@ -1,4 +1,4 @@
-# Tile routed timing ECO
+# Tile routed timing and area ECO
 
 # Load the routed tile with its extracted wires
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -13,77 +13,83 @@ proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Judge the routed timing. The ECO runs where setup misses at either corner
-# or hold keeps less than ECO_HOLD_LEAST in hand, the least that the top's
-# flat timing needs.
+# Judge the routed timing. The ECO repairs where setup misses at either
+# corner or hold keeps less than ECO_HOLD_LEAST in hand, the least that the
+# top's flat timing needs.
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set hold_least $::env(ECO_HOLD_LEAST)
+set setup_keep $::env(ECO_RECOVER_SETUP)
 puts [format "ECO: routed setup %.1f ps, hold %.1f ps, hold wanted %.1f ps" $setup $hold $hold_least]
 
-if {$setup < 0 || $hold < $hold_least} {
-  # Note every cell's master and place, to find what the repair touches
-  remove_fillers
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-  }
-
-  # Repair at both corners on the extracted wires
-  global_route -start_incremental
-  repair_timing_helper
-
-  # Lock what the repair left alone, so that only new and resized cells move
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Take the wires off every net whose pins were added, resized or moved
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
-    [dict size $touched] nets to route again"
-
-  # Route the touched nets, then fill the rows again
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-  if {[file size $::env(REPORTS_DIR)/6_eco_drc.rpt] > 0} {
-    error "ECO: the detailed route left violations, see $::env(REPORTS_DIR)/6_eco_drc.rpt"
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-
-  # Judge it again
-  stage_parasitics
-  puts [format "ECO: after repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+# Note every cell's master and place, to find what the repair touches
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
 }
+
+# Give back the size and threshold that the earlier stages' pessimistic
+# wires asked for, where setup on the extracted wires keeps ECO_RECOVER_SETUP
+# in hand. The nets routed again then lose some of it.
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $setup_keep -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Repair at both corners on the extracted wires
+if {$setup < 0 || $hold < $hold_least} {
+  repair_timing_helper
+}
+
+# Lock what the repair left alone, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose pins were added, resized or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
+  [dict size $touched] nets to route again"
+
+# Route the touched nets, then fill the rows again
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+if {[file size $::env(REPORTS_DIR)/6_eco_drc.rpt] > 0} {
+  error "ECO: the detailed route left violations, see $::env(REPORTS_DIR)/6_eco_drc.rpt"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Judge it again
+stage_parasitics
+puts [format "ECO: after repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # Write the result as the flow's fill stage, which the final report reads
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
