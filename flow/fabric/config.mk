@@ -77,9 +77,13 @@ export POST_CTS_TCL = $(FABRIC_DIR)/cts.tcl
 # Global route with a fifth of the M2 tracks kept free
 export PRE_GLOBAL_ROUTE_TCL = $(FABRIC_DIR)/route.tcl
 
-# Repair at both corners, with hold margin for the tiles' final views
+# Repair at both corners, with hold margin for the tiles' final views and
+# for the flat timing, which counts the port budgets from the mean clock
+# arrival of all registers, the tiles' among them. That mean came 11 ps
+# before the top's own over the tile with the routed ECO, and its input
+# ports then kept only -0.9 ps of hold at a margin of 10 ps.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 18
 
 # Final report and layout. The tile's layout is merged into the GDS once it
 # is routed, and until then its cells are left empty.
