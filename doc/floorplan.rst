@@ -155,10 +155,9 @@ The rails carry most of that drop: with M1 and M2 taken as ideal, the worst
 VSS node of that run falls from 3.99 to 1.13 mV, with the vias from M2 to M5
 ideal to 2.19 mV, and with M5 and M6 ideal only to 3.79 mV. The M5 straps
 therefore stand 4.5 um apart, which shortens the rails' runs to the stacks
-by a sixth. On the tile of the sign-off run in ``runs/signoff-runs.rst``
-no window is hot, the worst at 2.01 mV (VDD) and 1.93 mV (VSS), and the
-worst clock cell is at 2.8 mV, a fifth of its threshold
-(``runs/hot-spots.rst``).
+by a sixth. On the tile of release 1.1 (``runs/signoff-runs.rst``) no
+window is hot, the worst at 1.91 mV (VDD) and 1.82 mV (VSS), and the worst
+clock cell is at 2.8 mV, a fifth of its threshold (``runs/hot-spots.rst``).
 
 Top level
 ---------
@@ -243,10 +242,10 @@ clock threshold. The current then ran from the tiles' centres along M8 to
 the M9 straps under the pads, and M8 carried about two thirds of the drop
 (the analysis repeated with M8 at a resistance near zero fell from 3.77 to
 1.36 mV). M8 is therefore at its widest, 2 um every 6 um for each pair,
-and M9 3.9 um wide. On the top of the sign-off run in
-``runs/signoff-runs.rst`` the drop is 3.30 mV on VDD and 3.21 mV on VSS,
-the worst tile stands at 6.40 mV, and no window, clock cell or tile is a
-hot spot (``runs/hot-spots.rst``).
+and M9 3.9 um wide. On the top of release 1.1 (``runs/signoff-runs.rst``)
+the drop is 3.17 mV on VDD and 3.48 mV on VSS, the worst tile stands at
+6.12 mV, and no window, clock cell or tile is a hot spot
+(``runs/hot-spots.rst``).
 
 Clocking
 --------

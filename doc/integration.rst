@@ -287,19 +287,18 @@ IR drop at the virus load
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The maps show the static drop that the whole sign-off runs computed at the
-virus load, at the typical corner and 0.70 V: ``m5-tile`` for the tile and
-``m5-fabric`` for the top (``runs/runs.csv``, layouts of commit e7905f1).
-The power is that of the whole level, and the top counts each tile at the
-power of the tile's own run. Positions are in um from the level's lower
-left corner.
+virus load, at the typical corner and 0.70 V: ``r11-tile`` for the tile and
+``r11-fabric`` for the top (``runs/runs.csv``, release 1.1). The power is
+that of the whole level, and the top counts each tile at the power of the
+tile's own run. Positions are in um from the level's lower left corner.
 
 =======  ====  =======  ======  =======  ==========  ========================================
 Level    Rail  Drop mV  Drop %  Limit %  Power mW    Worst node
 =======  ====  =======  ======  =======  ==========  ========================================
-tile     VDD   2.01     0.287   0.6      8.30        ``rebuffer1711`` at 26.5, 3.0
-tile     VSS   1.93     0.275   0.6      8.30        ``rebuffer2839`` at 26.2, 3.2
-fabric   VDD   3.30     0.471   1.8      72.25       over ``u_tile_1`` at 191.6, 106.7
-fabric   VSS   3.21     0.459   1.8      72.25       ``output462`` at 464.8, 145.8
+tile     VDD   1.91     0.272   0.6      7.96        ``rebuffer1711`` at 26.5, 3.0
+tile     VSS   1.82     0.260   0.6      7.96        ``rebuffer1711`` at 26.5, 3.2
+fabric   VDD   3.17     0.453   1.8      69.76       over ``u_tile_1`` at 191.6, 106.7
+fabric   VSS   3.48     0.498   1.8      69.76       ``output464`` at 464.6, 145.8
 =======  ====  =======  ======  =======  ==========  ========================================
 
 The two levels' drops add, and ``make ir-budget`` holds their sum at

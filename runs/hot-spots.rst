@@ -186,3 +186,9 @@ worst clock cell of the top            5.37 mV         4.52 mV
 
 ``make hot-spots`` on the two sign-off runs finds no hot spot at either
 level.
+
+Release 1.1 added the area recovery of the routed ECO in the tile and 18 ps
+of hold margin in the top (``runs/signoff-runs.rst``). Its sign-off runs
+give the tile 1.91 mV (VDD) and 1.82 mV (VSS) at the worst, the top 3.17
+and 3.48 mV, the worst tile 6.12 mV and the top's worst clock cell 4.50 mV,
+and ``make hot-spots`` again finds no hot spot at either level.

@@ -183,4 +183,7 @@ none (before)           0               +39.4 / +7.1   3,505       58.03%
 
 The 2,063 nets routed again took about 15 ps of the setup that the
 recovery kept, so 35 ps leaves about 20 ps on the flow's extraction for
-nearly the same area.
+nearly the same area. At sign-off the tile of release 1.1 keeps +36.9 ps of
+setup and +5.4 ps of hold, draws 7.96 mW on the virus (8.30 mW before the
+recovery), and passes the floorplan check at 57.68%
+(``runs/signoff-runs.rst``).

@@ -19,64 +19,56 @@ The specification is in `doc/`: start with `doc/interface.rst` and
 hot-spot thresholds, and `doc/integration.rst` tells chip integration what
 it gets and what it must provide.
 
-## Status
+## Release 1.1
 
-The layouts of commit e7905f1 pass the whole sign-off of both levels. They
-were built in the project's folder from that commit's flow, and `make
-signoff-tile`, `make signoff-fabric` and the own checks ran on them:
+Release 1.1 is the commit tagged `v1.1`, which carries this README. Its
+layouts come from the flow of commit 708ac43, built in the project's folder;
+the RTL has been frozen since commit 75532c8. On those layouts the whole
+sign-off of each level, its release bars and the project's own checks gave:
 
     SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
-    own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, ir-maps, ir-budget, hot-spots
-    own: FAIL  check-targets
+    SIGNOFF PASS tile (--release): 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fabric (--release): 31 passed; not applicable: frozen, antenna, rebuilt
+    own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, check-targets, ir-maps, ir-budget, hot-spots
 
-The design as a whole is **not yet signed off**, because one of the
-project's own checks fails on the same layouts and stays open in
-`signoff/pending`:
+`signoff/pending` is empty. Since release 1.0 the hot spots of both levels
+are cleared (`runs/hot-spots.rst`): the tile's M5 straps stand 4.5 um
+apart, which took its drop from 0.570% to 0.272% and left no hot window,
+and the top's M8 and M9 straps are as wide as the kit allows, which brought
+every tile's pins under the top's clock threshold. The tile's routed
+utilisation fell from 58.5% to 57.68%, within the floorplan check's 58%,
+by chain steps fitted on each clock tree and an area recovery in the
+routed ECO (`runs/scan-hold.rst`).
 
-- `check-targets`: the routed tile fills 58.03% of its core, against the
-  floorplan check's ceiling of 58%. It was 60.6% before the scan chains
-  followed the clock tree and 58.5% at release 1.0. Its 673 hold buffers,
-  329 clock buffers and 1,237 repair buffers fill the rest, and the
-  attempts after release 1.0 are recorded in `runs/scan-hold.rst`.
-
-The hot spots that release 1.0 left open are cleared at both levels
-(`runs/hot-spots.rst`): the tile's M5 straps stand 4.5 um apart, which took
-its drop from 0.570% to 0.287% and left no hot window, and the top's M8 and
-M9 straps are as wide as the kit allows, which brought every tile's pins
-under the top's clock threshold. The release bars (`make release`, `signoff
-run --release` at both levels) were not run, because `signoff/pending` is
-not empty.
-
-Release 1.0 is the commit tagged `v1.0`. Its layouts came from a clean
-checkout of commit 362e32f; `runs/signoff-runs.rst` keeps that run. The RTL
-has been frozen since commit 75532c8.
+Release 1.0 is the commit tagged `v1.0`, whose layouts came from a clean
+checkout of commit 362e32f (`runs/signoff-runs.rst`).
 
 ## Targets and results
 
-Figures come from the runs of commit e7905f1's layouts unless the table says
-otherwise. `runs/runs.csv` lists every run, each `.rst` beside it records
-one, and `runs/signoff.csv` holds the figures of the last whole sign-off run
-of each level.
+Figures come from the runs of release 1.1 (layouts of commit 708ac43) unless
+the table says otherwise. `runs/runs.csv` lists every run, each `.rst`
+beside it records one, and `runs/signoff.csv` holds the figures of the last
+whole sign-off run of each level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, setup at SS with 5% OCV | 860.16 MHz (1.16257 ns) | tile +51.3 ps, top +82.4 ps, flat +39.4 ps | whole sign-off of each level; flat-timing |
-| Hold, every corner | no negative slack | tile +6.3 ps, top +10.3 ps, flat +7.1 ps | same |
+| Fabric clock, setup at SS with 5% OCV | 860.16 MHz (1.16257 ns) | tile +36.9 ps, top +59.9 ps, flat +20.0 ps | whole sign-off of each level; flat-timing |
+| Hold, every corner | no negative slack | tile +5.4 ps, top +16.0 ps, flat +5.3 ps | same |
 | Configuration clock | 500 MHz | met at both levels and flat | same |
 | Tile size | about 26,000 cells | 21,544 synthesised, 23,351 routed, at `W` = 80, the width nearest 26,000 | runs/cell_counts.csv, whole sign-off |
-| Top size | about 10,000 cells of its own | 4,025 synthesised, 10,158 routed | whole sign-off of the top |
-| Tile outline | 1.6:1 at 54% utilisation | 101.142 x 63.180 um (1.60:1, goal 6,330 to 6,400 um2 met), 54.0% at the floorplan, 58.03% routed (own ceiling 58%) | whole sign-off; check-targets |
+| Top size | about 10,000 cells of its own | 4,035 synthesised, 10,957 routed | whole sign-off of the top |
+| Tile outline | 1.6:1 at 54% utilisation | 101.142 x 63.180 um (1.60:1, goal 6,330 to 6,400 um2 met), 54.0% at the floorplan, 57.68% routed (own ceiling 58%) | whole sign-off; check-targets |
 | Top outline and channels | channels at most 10 um | 466.2 x 146.3 um, channels 9.882 and 9.720 um | check-targets |
 | Frame throughput | 1 frame per configuration cycle | 1.000 cycles per frame | bench |
 | Swap time | at most 24 fabric cycles | 18.92, worst over all runs | bench |
 | Clamp window | exactly 3 fabric cycles | 3 shortest, 3 longest | bench |
 | Mutants, all modules / control | 85% / 70% | top 29 of 30 / 20 of 20; tile 29 of 30 / 20 of 20 | sign-off mutants |
-| SLVT share | at most 25% of cells | tile 4.1%, top 18.9% | check-targets |
-| Static IR drop at the virus | 0.6% tile, 1.8% top (3% at 1.25 times) | tile 0.287% VDD, 0.275% VSS; top 0.471% VDD, 0.459% VSS; 0.95% (VDD) and 0.92% (VSS) summed at 1.25 times | whole sign-off; ir-budget |
-| Hot spots | cleared in the grid and the clock tree | none at either level: tile worst window 2.01 mV (half its limit is 2.1 mV), worst tile at the top 6.40 mV (threshold 6.65 mV) | hot-spots |
-| Power on the virus | | tile 8.30 mW, whole fabric 72.25 mW, at TT | whole sign-off of each level |
-| CI | about 20 minutes | 23 steps in 832 s on a clean clone with an empty HOME (commit 7bcbea5) | .ci/run |
+| SLVT share | at most 25% of cells | tile 2.6%, top 24.0% | check-targets |
+| Static IR drop at the virus | 0.6% tile, 1.8% top (3% at 1.25 times) | tile 0.272% VDD, 0.260% VSS; top 0.453% VDD, 0.498% VSS; 0.91% (VDD) and 0.95% (VSS) summed at 1.25 times | whole sign-off; ir-budget |
+| Hot spots | cleared in the grid and the clock tree | none at either level: the tile's worst window 1.91 mV (half its limit is 2.1 mV), the worst tile at the top 6.12 mV (threshold 6.65 mV) | hot-spots |
+| Power on the virus | | tile 7.96 mW, whole fabric 69.76 mW, at TT | whole sign-off of each level |
+| CI | about 20 minutes | 23 steps in 769 s on a clean clone of commit 708ac43 with an empty HOME, beside a sign-off run (683 s at c75a8ee) | .ci/run |
 
 What is closed:
 
@@ -86,11 +78,11 @@ What is closed:
 - RTL of both levels, frozen at commit 75532c8
 - the bench: nine runs pass at `W` = 80 and 48, with coverage and mutants;
   of the top's mutant survivors, the one left cannot reach any port
-- `SIGNOFF PASS` at both levels on layouts of one commit, with flat timing,
-  scan shift through every chain at both levels, the four-state reset check,
-  the barred-cell check, the IR budget and the hot-spot check passing on the
-  same layouts
-- the hot spots of both grids and both clock trees (`runs/hot-spots.rst`)
+- `SIGNOFF PASS` and the release bars at both levels on the layouts of one
+  commit, with every own check passing on the same layouts: flat timing,
+  scan shift through every chain at both levels, the four-state reset
+  check, the floorplan targets, the barred-cell check, the IR budget and
+  the hot spots
 - hand-off views, the power virus as loader frames, and the IR maps
   (`make handoff`)
 - stages that rebuild on content, so a fresh checkout over an old `build/`
@@ -98,7 +90,18 @@ What is closed:
 
 What is open:
 
-- the tile's routed utilisation, 58.03% against the own 58% ceiling
+- nothing in `signoff/pending`. The release's runs were made in the
+  project's folder; a `make signoff` from a clean checkout was last run for
+  release 1.0.
+
+Figures that pass with little margin:
+
+- the tile's hold, +5.4 ps at FF, and the flat timing's, +5.3 ps on the
+  top's input ports in shift mode
+- the top's SLVT share, 24.0% against 25%, after its setup repair added
+  645 SLVT buffers
+- the tile's utilisation, 57.68% against 58%, reached by the area recovery
+  of the routed ECO
 
 ## Tools
 
