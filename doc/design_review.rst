@@ -177,9 +177,9 @@ Plan review
        pad, and the drop limit split as 0.6% for the tile and 1.8% for the
        top at the virus power.
      - The top's IR run with the bump map as sources, and IR maps of both
-       levels. Result: the top drops 0.54% (VDD) and 0.56% (VSS) of its
-       1.8%, and the two levels add to 1.42% at 1.25 times the virus
-       power.
+       levels. Result in the runs of release 1.1: the top drops 0.45%
+       (VDD) and 0.50% (VSS) of its 1.8%, and the two levels add to at
+       most 0.95% at 1.25 times the virus power (``ir-budget``).
    * - R16
      - The critical-path estimate left out about 200 ps of real loads.
      - minor

@@ -16,3 +16,5 @@ m5-tile,tile,80,whole sign-off PASS; M5 straps 4.5 um; fitted chain steps,51.3 (
 m5-fabric,fabric,80,whole sign-off PASS (30 checks); M8 2 um and M9 3.9 um,82.4 (sign-off; both clocks),0,see fabric_clk,10.3 (sign-off),none,0,68229 die,e7905f1,signoff-runs.rst
 r11-tile,tile,80,release 1.1: whole sign-off PASS and release bars; routed ECO recovers area,36.9 (sign-off; both clocks),0,see fabric_clk,5.4 (sign-off),GR one edge within free tracks,0,6390 die; 57.68% routed,708ac43,signoff-runs.rst
 r11-fabric,fabric,80,release 1.1: whole sign-off PASS (30 checks); hold margin 18 ps,59.9 (sign-off; both clocks),0,see fabric_clk,16.0 (sign-off),none,0,68229 die,708ac43,signoff-runs.rst
+clean-tile,tile,80,release 1.1 from a clean checkout: make signoff and make release PASS,36.9 (sign-off; both clocks),0,see fabric_clk,5.4 (sign-off),GR one edge within free tracks,0,6390 die; 57.68% routed,a1e0ca3,signoff-runs.rst
+clean-fabric,fabric,80,release 1.1 from a clean checkout: make signoff and make release PASS,59.9 (sign-off; both clocks),0,see fabric_clk,16.0 (sign-off),none,0,68229 die,a1e0ca3,signoff-runs.rst

@@ -318,3 +318,35 @@ sign-off and its power down by 4%, mostly by 330 cells moved to LVT. The
 top's SLVT share rose to 24.0% in its new build, under its 25%; 645 of its
 SLVT cells are buffers that its setup repair added. The mutants caught 29 of 30 and 20 of 20 in
 control logic at each level. The maps are ``runs/images/ir_*.png``.
+
+Release 1.1 from a clean checkout
+---------------------------------
+
+A fresh clone of commit a1e0ca3 (tag ``v1.1``) over an empty ``build/`` ran
+``make signoff`` (63 minutes, 8 threads) and then ``make release`` (57
+minutes)::
+
+    SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+    own: pass  scan-shift-tile
+    own: pass  scan-shift-fabric
+    own: pass  four-state
+    own: pass  flat-timing
+    own: pass  check-targets
+    own: pass  ir-maps
+    own: pass  ir-budget
+    own: pass  hot-spots
+    SIGNOFF PASS tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fabric: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+The lock check is not applicable in a checkout outside the project's
+folder, because the locked limits are kept outside the repository; the
+limits files of the commit are those that passed it in the project's
+folder. Every other check passed as before.
+
+The rebuild gave the same layouts. The tile's GDS and database and the
+top's DEF have the digests of the project folder's build, and the top's
+GDS differs only in the date stamps of its library and structure records.
+The figures of both ``report.json`` files are equal except the bench's
+simulation time, as are the own checks' reports, so ``runs/signoff.csv``
+did not change under ``--record``.

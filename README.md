@@ -21,15 +21,30 @@ it gets and what it must provide.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`, which carries this README. Its
-layouts come from the flow of commit 708ac43, built in the project's folder;
-the RTL has been frozen since commit 75532c8. On those layouts the whole
-sign-off of each level, its release bars and the project's own checks gave:
+Release 1.1 is the commit tagged `v1.1` (a1e0ca3); this README adds the
+results of its clean-checkout run below. Its layouts were first
+built from the flow of commit 708ac43 in the project's folder; the RTL has
+been frozen since commit 75532c8. On those layouts the whole sign-off of
+each level, its release bars and the project's own checks gave:
 
     SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
     SIGNOFF PASS tile (--release): 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS fabric (--release): 31 passed; not applicable: frozen, antenna, rebuilt
+    own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, check-targets, ir-maps, ir-budget, hot-spots
+
+A `make signoff` from a clean checkout of a1e0ca3 rebuilt both levels to
+GDS, ran the whole sign-off of each and the own checks in 63 minutes, and
+`make release` then ran the release bars in 57 minutes. Every figure of
+the table below came out the same to the last digit. The lock check reads
+not applicable in a checkout outside the project's folder, because the
+locked limits are kept outside the repository, so each level passed one
+check fewer there:
+
+    SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+    SIGNOFF PASS tile (--release): 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fabric (--release): 30 passed; not applicable: lock, frozen, antenna, rebuilt
     own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, check-targets, ir-maps, ir-budget, hot-spots
 
 `signoff/pending` is empty. Since release 1.0 the hot spots of both levels
@@ -46,8 +61,9 @@ checkout of commit 362e32f (`runs/signoff-runs.rst`).
 
 ## Targets and results
 
-Figures come from the runs of release 1.1 (layouts of commit 708ac43) unless
-the table says otherwise. `runs/runs.csv` lists every run, each `.rst`
+Figures come from the runs of release 1.1 (layouts of commit 708ac43, and
+the same again from a clean checkout of a1e0ca3) unless the table says
+otherwise. `runs/runs.csv` lists every run, each `.rst`
 beside it records one, and `runs/signoff.csv` holds the figures of the last
 whole sign-off run of each level.
 
@@ -90,9 +106,7 @@ What is closed:
 
 What is open:
 
-- nothing in `signoff/pending`. The release's runs were made in the
-  project's folder; a `make signoff` from a clean checkout was last run for
-  release 1.0.
+- nothing in `signoff/pending`, and nothing else known
 
 Figures that pass with little margin:
 
