@@ -21,31 +21,24 @@ it gets and what it must provide.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1` (a1e0ca3); this README adds the
-results of its clean-checkout run below. Its layouts were first
-built from the flow of commit 708ac43 in the project's folder; the RTL has
-been frozen since commit 75532c8. On those layouts the whole sign-off of
-each level, its release bars and the project's own checks gave:
-
-    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
-    SIGNOFF PASS tile (--release): 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS fabric (--release): 31 passed; not applicable: frozen, antenna, rebuilt
-    own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, check-targets, ir-maps, ir-budget, hot-spots
-
-A `make signoff` from a clean checkout of a1e0ca3 rebuilt both levels to
-GDS, ran the whole sign-off of each and the own checks in 63 minutes, and
-`make release` then ran the release bars in 57 minutes. Every figure of
-the table below came out the same to the last digit. The lock check reads
-not applicable in a checkout outside the project's folder, because the
-locked limits are kept outside the repository, so each level passed one
-check fewer there:
+Release 1.1 is the commit tagged `v1.1` (a1e0ca3), and the RTL has been
+frozen since commit 75532c8. From a clean checkout of the release commit,
+`make signoff` rebuilt both levels to GDS and ran the whole sign-off of each
+level and the project's own checks in 63 minutes, and `make release` ran the
+release bars in 57 minutes:
 
     SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS fabric: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
     SIGNOFF PASS tile (--release): 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS fabric (--release): 30 passed; not applicable: lock, frozen, antenna, rebuilt
     own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, check-targets, ir-maps, ir-budget, hot-spots
+
+The lock check reads not applicable in a clean checkout, because the locked
+limits are kept outside the repository. The same layouts, first built in the
+project's folder from commit 708ac43 (whose flow the release commit keeps
+unchanged), passed it as well: 27 and 30 checks, and 28 and 31 with the
+release bars. Both builds gave the same sign-off figures to the last
+digit, apart from the bench's simulation time.
 
 `signoff/pending` is empty. Since release 1.0 the hot spots of both levels
 are cleared (`runs/hot-spots.rst`): the tile's M5 straps stand 4.5 um
@@ -84,7 +77,7 @@ whole sign-off run of each level.
 | Static IR drop at the virus | 0.6% tile, 1.8% top (3% at 1.25 times) | tile 0.272% VDD, 0.260% VSS; top 0.453% VDD, 0.498% VSS; 0.91% (VDD) and 0.95% (VSS) summed at 1.25 times | whole sign-off; ir-budget |
 | Hot spots | cleared in the grid and the clock tree | none at either level: the tile's worst window 1.91 mV (half its limit is 2.1 mV), the worst tile at the top 6.12 mV (threshold 6.65 mV) | hot-spots |
 | Power on the virus | | tile 7.96 mW, whole fabric 69.76 mW, at TT | whole sign-off of each level |
-| CI | about 20 minutes | 23 steps in 769 s on a clean clone of commit 708ac43 with an empty HOME, beside a sign-off run (683 s at c75a8ee) | .ci/run |
+| CI | about 20 minutes | 23 steps in 724 s on a clean clone of commit 30ae6bb with an empty HOME | .ci/run |
 
 What is closed:
 
