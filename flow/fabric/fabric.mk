@@ -42,7 +42,7 @@ FABRIC_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FABRIC_SETTINGS = $(FABRIC_PNR_VERSION) $(FABRIC_FLOW_VARS) $(FABRIC_DONT_USE) $(FLOW_HOME)
 
 .PHONY: fabric-tile-views fabric-synth fabric-floorplan fabric-place fabric-bumps fabric-image fabric \
-  fabric-cts fabric-route fabric-final fabric-routed-image
+  fabric-cts fabric-route fabric-eco fabric-final fabric-routed-image
 
 FABRIC_VIEW_FILES := $(addprefix $(FABRIC_TILE_VIEWS)/efpga_tile,.lef _slow.lib _typical.lib _fast.lib)
 
@@ -205,20 +205,31 @@ $(FABRIC_RESULTS)/5_1_grt.odb $(FABRIC_RESULTS)/5_1_grt.sdc $(FABRIC_RESULTS)/5_
   $(FABRIC_RESULTS)/5_route.sdc &: $(FABRIC_STAMPS)/route
 	$(FABRIC_FLOW) do-route
 
+# Threshold recovery on the routed top, written as the flow's fill stage
+fabric-eco: fabric-route $(FABRIC_RESULTS)/6_1_fill.odb
+
+$(FABRIC_STAMPS)/eco: $(FABRIC_RESULTS)/5_route.odb $(FABRIC_RESULTS)/5_route.sdc $(FABRIC_CONFIG) \
+  $(FABRIC_TILE_USED) $(addprefix $(FABRIC_SCRIPTS)/,eco.tcl stage.tcl) FORCE
+	$(call stamp,$(FABRIC_SETTINGS))
+
+$(FABRIC_RESULTS)/6_1_fill.odb $(FABRIC_RESULTS)/6_1_fill.sdc &: $(FABRIC_STAMPS)/eco
+	$(FABRIC_FLOW) run RUN_SCRIPT=$(FABRIC_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	grep '^Fabric ECO:' $(FABRIC_BUILD)/orfs/logs/asap7/fabric/base/6_eco.log
+
 # Final database, netlist, DEF and GDS with the tiles merged
 FABRIC_FINAL_FILES := $(addprefix $(FABRIC_RESULTS)/6_final.,odb def v spef sdc gds)
 
-fabric-final: fabric-route $(FABRIC_FINAL_FILES) $(FABRIC_REPORTS)/fabric_clocks_6_final.txt \
+fabric-final: fabric-eco $(FABRIC_FINAL_FILES) $(FABRIC_REPORTS)/fabric_clocks_6_final.txt \
   $(FABRIC_REPORTS)/fabric_timing_6_final.txt
 	cat $(FABRIC_REPORTS)/fabric_clocks_6_final.txt
 	sed -n 1,20p $(FABRIC_REPORTS)/fabric_timing_6_final.txt
 
-$(FABRIC_STAMPS)/final: $(FABRIC_RESULTS)/5_route.odb $(FABRIC_RESULTS)/5_route.sdc $(FABRIC_CONFIG) \
+$(FABRIC_STAMPS)/final: $(FABRIC_RESULTS)/6_1_fill.odb $(FABRIC_RESULTS)/6_1_fill.sdc $(FABRIC_CONFIG) \
   $(FABRIC_TILE_USED) $(wildcard $(FABRIC_TILE_GDS)) $(FABRIC_SCRIPTS)/final.tcl FORCE
 	$(call stamp,$(FABRIC_SETTINGS) $(KLAYOUT_VERSION))
 
 $(FABRIC_FINAL_FILES) &: $(FABRIC_STAMPS)/final
-	$(FABRIC_FLOW) do-finish do-gds
+	$(FABRIC_FLOW) do-6_final.sdc do-6_report do-gds
 
 fabric-routed-image: fabric-final $(FABRIC_ROUTED_IMAGE)
 
