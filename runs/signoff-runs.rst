@@ -350,3 +350,56 @@ GDS differs only in the date stamps of its library and structure records.
 The figures of both ``report.json`` files are equal except the bench's
 simulation time, as are the own checks' reports, so ``runs/signoff.csv``
 did not change under ``--record``.
+
+Threshold recovery on the routed top
+------------------------------------
+
+The top of release 1.1 held 2,631 SLVT cells, 24.0% of its cells against
+the specification's 25%. Its synthesised netlist holds only 302, so the
+rest came from the repairs before routing, which chose SLVT on their
+estimates: 1,052 XOR and XNOR gates and 645 buffers of the setup repair
+among them. On the routed top, with the extraction, 1,903 of these cells
+had more than 100 ps of setup slack through them, and 528 more than 400
+ps. In a scratch session on the routed top, the layout tool's own power
+recovery (``repair_timing -recover_power``) swapped nothing at a setup
+margin of 35 ps, and at 10 ps it took its own repair back.
+
+A routed ECO stage of the top (``flow/fabric/eco.tcl``, commit a0feec5)
+now swaps each SLVT cell off the clock nets to its LVT twin, most slack
+first, and takes a swap back where the cell's paths or the worst path fall
+below 35 ps, the margin of the tile's ECO. The twins share footprint and
+pins, so the routing stays as it is::
+
+    Fabric ECO: before, setup 63.2 ps, hold 16.9 ps, 2631 of 10923 cells SLVT (24.09%)
+    Fabric ECO: 2552 SLVT cells listed, 2216 swapped to LVT, 336 kept
+    Fabric ECO: after, setup 35.1 ps, hold 16.9 ps, 415 of 10923 cells SLVT (3.80%), 0 slew and capacitance violators
+
+The whole sign-off of the top on this layout, with the tile of release
+1.1, and the own checks of the top gave::
+
+    SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    own: pass  flat-timing      setup +20.0 ps, hold +6.5 ps
+    own: pass  check-targets    top SLVT 415 of 10,957 cells, 3.8%
+    own: pass  scan-shift-fabric, four-state, ir-maps, ir-budget, hot-spots
+
+=============================  ==========  ==========
+Figure                         release     threshold
+                               1.1         recovery
+=============================  ==========  ==========
+top setup slack                +59.9 ps    +35.2 ps
+top hold slack                 +16.0 ps    +16.0 ps
+top SLVT share                 24.0%       3.8%
+top leakage (TT)               0.046 mW    0.021 mW
+power on the virus (TT)        69.76 mW    69.60 mW
+top drop, VDD                  0.453%      0.452%
+top drop, VSS                  0.498%      0.495%
+flat setup, top alone          +97.1 ps    +35.4 ps
+flat setup, tile to top        +64.8 ps    +40.2 ps
+flat hold, worst               +5.3 ps     +6.5 ps
+=============================  ==========  ==========
+
+The flat timing's worst setup stays inside a tile (+20.0 ps), and its
+worst hold moved from the top's input ports in shift mode (+5.3 ps, now
++6.7 ps) to a tile's inside (+6.5 ps), since the slower LVT cells delay
+the top's short paths. The release bars were not run on this layout in
+the project's folder.

@@ -12,8 +12,8 @@ fabric,exceptions,33
 fabric,hold_slack_ns,0.016002
 fabric,max_delays_ns,2.24
 fabric,period_ns,1.16257
-fabric,power_mw,69.7623
-fabric,setup_slack_ns,0.059907
+fabric,power_mw,69.6015
+fabric,setup_slack_ns,0.035211
 fabric,synth_cells,4035
 fabric,timed_endpoints,6688
 fabric,wire_length_um,151350

@@ -19,6 +19,21 @@ The specification is in `doc/`: start with `doc/interface.rst` and
 hot-spot thresholds, and `doc/integration.rst` tells chip integration what
 it gets and what it must provide.
 
+## Since release 1.1
+
+Commit a0feec5 adds a routed ECO stage to the top, which gives LVT back to
+every SLVT cell whose paths keep 35 ps of setup, the margin of the tile's
+own ECO. The top's SLVT share fell from 24.0% to 3.8%, its leakage by
+half, and its setup slack from +59.9 to +35.2 ps (`runs/signoff-runs.rst`).
+The tile is unchanged. In the project's folder the whole sign-off of the
+top on the new layout and the own checks of both levels passed:
+
+    SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, check-targets, ir-maps, ir-budget, hot-spots
+
+The release bars and a `make signoff` from a clean checkout have not been
+run on this layout yet.
+
 ## Release 1.1
 
 Release 1.1 is the commit tagged `v1.1` (a1e0ca3), and the RTL has been
@@ -54,16 +69,16 @@ checkout of commit 362e32f (`runs/signoff-runs.rst`).
 
 ## Targets and results
 
-Figures come from the runs of release 1.1 (layouts of commit 708ac43, and
-the same again from a clean checkout of a1e0ca3) unless the table says
-otherwise. `runs/runs.csv` lists every run, each `.rst`
+Figures come from the layouts of commit a0feec5: the tile of release 1.1
+(whose runs were repeated from a clean checkout of a1e0ca3) and the top
+after its threshold recovery, unless the table says otherwise. `runs/runs.csv` lists every run, each `.rst`
 beside it records one, and `runs/signoff.csv` holds the figures of the last
 whole sign-off run of each level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fabric clock, setup at SS with 5% OCV | 860.16 MHz (1.16257 ns) | tile +36.9 ps, top +59.9 ps, flat +20.0 ps | whole sign-off of each level; flat-timing |
-| Hold, every corner | no negative slack | tile +5.4 ps, top +16.0 ps, flat +5.3 ps | same |
+| Fabric clock, setup at SS with 5% OCV | 860.16 MHz (1.16257 ns) | tile +36.9 ps, top +35.2 ps, flat +20.0 ps | whole sign-off of each level; flat-timing |
+| Hold, every corner | no negative slack | tile +5.4 ps, top +16.0 ps, flat +6.5 ps | same |
 | Configuration clock | 500 MHz | met at both levels and flat | same |
 | Tile size | about 26,000 cells | 21,544 synthesised, 23,351 routed, at `W` = 80, the width nearest 26,000 | runs/cell_counts.csv, whole sign-off |
 | Top size | about 10,000 cells of its own | 4,035 synthesised, 10,957 routed | whole sign-off of the top |
@@ -73,10 +88,10 @@ whole sign-off run of each level.
 | Swap time | at most 24 fabric cycles | 18.92, worst over all runs | bench |
 | Clamp window | exactly 3 fabric cycles | 3 shortest, 3 longest | bench |
 | Mutants, all modules / control | 85% / 70% | top 29 of 30 / 20 of 20; tile 29 of 30 / 20 of 20 | sign-off mutants |
-| SLVT share | at most 25% of cells | tile 2.6%, top 24.0% | check-targets |
-| Static IR drop at the virus | 0.6% tile, 1.8% top (3% at 1.25 times) | tile 0.272% VDD, 0.260% VSS; top 0.453% VDD, 0.498% VSS; 0.91% (VDD) and 0.95% (VSS) summed at 1.25 times | whole sign-off; ir-budget |
+| SLVT share | at most 25% of cells | tile 2.6%, top 3.8% | check-targets |
+| Static IR drop at the virus | 0.6% tile, 1.8% top (3% at 1.25 times) | tile 0.272% VDD, 0.260% VSS; top 0.452% VDD, 0.495% VSS; 0.91% (VDD) and 0.94% (VSS) summed at 1.25 times | whole sign-off; ir-budget |
 | Hot spots | cleared in the grid and the clock tree | none at either level: the tile's worst window 1.91 mV (half its limit is 2.1 mV), the worst tile at the top 6.12 mV (threshold 6.65 mV) | hot-spots |
-| Power on the virus | | tile 7.96 mW, whole fabric 69.76 mW, at TT | whole sign-off of each level |
+| Power on the virus | | tile 7.96 mW, whole fabric 69.60 mW, at TT | whole sign-off of each level |
 | CI | about 20 minutes | 23 steps in 724 s on a clean clone of commit 30ae6bb with an empty HOME | .ci/run |
 
 What is closed:
@@ -87,8 +102,8 @@ What is closed:
 - RTL of both levels, frozen at commit 75532c8
 - the bench: nine runs pass at `W` = 80 and 48, with coverage and mutants;
   of the top's mutant survivors, the one left cannot reach any port
-- `SIGNOFF PASS` and the release bars at both levels on the layouts of one
-  commit, with every own check passing on the same layouts: flat timing,
+- `SIGNOFF PASS` at both levels on the layouts of one commit, with every
+  own check passing on the same layouts: flat timing,
   scan shift through every chain at both levels, the four-state reset
   check, the floorplan targets, the barred-cell check, the IR budget and
   the hot spots
@@ -99,14 +114,14 @@ What is closed:
 
 What is open:
 
-- nothing in `signoff/pending`, and nothing else known
+- nothing in `signoff/pending`
+- the release bars and a clean-checkout `make signoff` on the top's new
+  layout (release 1.1 passed both)
 
 Figures that pass with little margin:
 
-- the tile's hold, +5.4 ps at FF, and the flat timing's, +5.3 ps on the
-  top's input ports in shift mode
-- the top's SLVT share, 24.0% against 25%, after its setup repair added
-  645 SLVT buffers
+- the tile's hold, +5.4 ps at FF, and the flat timing's, +6.5 ps inside a
+  tile
 - the tile's utilisation, 57.68% against 58%, reached by the area recovery
   of the routed ECO
 
