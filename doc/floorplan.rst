@@ -132,15 +132,15 @@ load current, which follows the supply, so its share of the supply is
 taken as the same at FF and SS as in sign-off's typical analysis. The
 tile's clock insertion is taken from cfg_clk, the slower of its two trees,
 in ``runs/tile-routing.rst`` (133 ps at FF, 230 ps at SS), and its setup
-slack from its sign-off run in ``runs/signoff.csv`` (85.1 ps). The tile's
-thresholds are:
+slack from its sign-off run of release 1.1 in ``runs/signoff.csv``
+(36.9 ps). The tile's thresholds are:
 
 ============  ====================================  ==================
 Hot spot      Threshold                             In mV at 0.7 V
 ============  ====================================  ==================
 grid window   0.6% / 2 = 0.3% on one rail           2.1
 clock, hold   2 ps / (0.8 x 133 ps) = 1.88%         13.2
-clock, setup  21.3 ps / (1.25 x 230 ps) = 7.4%      52
+clock, setup  9.2 ps / (1.25 x 230 ps) = 3.2%       22
 ============  ====================================  ==================
 
 Hold sets the clock threshold of the tile. Rounded down, it is 1.85%
@@ -212,14 +212,15 @@ supply. The top balances its registers to the tiles' registers, so
 its clock insertion is that of the whole fabric, 255 ps at FF and 405 ps
 at SS on cfg_clk (the mean register arrival in the clock report,
 ``fabric_clocks_6_final.txt``, of the layout of the top's second sign-off
-run). Its setup slack is 87.0 ps (``runs/signoff.csv``).
+run). Its setup slack after the threshold recovery is 35.2 ps
+(``runs/signoff.csv``).
 
 ============  ====================================  ==================
 Hot spot      Threshold                             In mV at 0.7 V
 ============  ====================================  ==================
 grid window   1.8% / 2 = 0.9% on one rail           6.3
 clock, hold   2 ps / (0.8 x 255 ps) = 0.98%         6.9
-clock, setup  21.8 ps / (1.25 x 405 ps) = 4.3%      30
+clock, setup  8.8 ps / (1.25 x 405 ps) = 1.7%       12
 ============  ====================================  ==================
 
 Rounded down, the clock threshold of the top is 0.95% (6.65 mV) of VDD
