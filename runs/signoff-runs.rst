@@ -403,3 +403,29 @@ worst hold moved from the top's input ports in shift mode (+5.3 ps, now
 +6.7 ps) to a tile's inside (+6.5 ps), since the slower LVT cells delay
 the top's short paths. The release bars were not run on this layout in
 the project's folder.
+
+Release 1.2 from a clean checkout
+---------------------------------
+
+A fresh clone of commit 09035ae, with the top's threshold recovery, over
+an empty ``build/`` ran ``make signoff`` (60 minutes, 8 threads) and then
+``make release`` (47 minutes)::
+
+    SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+    own: pass  scan-shift-tile
+    own: pass  scan-shift-fabric
+    own: pass  four-state
+    own: pass  flat-timing
+    own: pass  check-targets
+    own: pass  ir-maps
+    own: pass  ir-budget
+    own: pass  hot-spots
+    SIGNOFF PASS tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fabric: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+The tile's database and the top's database and DEF have the digests of the
+project folder's build. The figures of both ``report.json`` files are
+equal except the bench's simulation time, and so are the reports of the
+own checks, apart from their paths. The release bars of the top were run
+only in this checkout.

@@ -19,25 +19,37 @@ The specification is in `doc/`: start with `doc/interface.rst` and
 hot-spot thresholds, and `doc/integration.rst` tells chip integration what
 it gets and what it must provide.
 
-## Since release 1.1
+## Release 1.2
 
-Commit a0feec5 adds a routed ECO stage to the top, which gives LVT back to
-every SLVT cell whose paths keep 35 ps of setup, the margin of the tile's
-own ECO. The top's SLVT share fell from 24.0% to 3.8%, its leakage by
-half, and its setup slack from +59.9 to +35.2 ps (`runs/signoff-runs.rst`).
-The tile is unchanged. In the project's folder the whole sign-off of the
-top on the new layout and the own checks of both levels passed:
+Release 1.2 is the commit tagged `v1.2`, which carries this README. It
+differs from release 1.1 by a routed ECO stage of the top, which gives LVT
+back to every SLVT cell whose paths keep 35 ps of setup, the margin of the
+tile's own ECO. The top's SLVT share fell from 24.0% to 3.8%, its leakage
+by half, and its setup slack from +59.9 to +35.2 ps
+(`runs/signoff-runs.rst`). The tile and the RTL are unchanged, the RTL
+frozen since commit 75532c8.
 
-    SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
+From a clean checkout of commit 09035ae, whose sources, flow and
+sign-off configuration the release commit keeps unchanged, `make signoff`
+rebuilt both levels to GDS and ran the whole sign-off of each level and
+the project's own checks in 60 minutes, and `make release` ran the release
+bars in 47 minutes:
+
+    SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+    SIGNOFF PASS tile (--release): 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fabric (--release): 30 passed; not applicable: lock, frozen, antenna, rebuilt
     own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, check-targets, ir-maps, ir-budget, hot-spots
 
-The release bars and a `make signoff` from a clean checkout have not been
-run on this layout yet.
+The lock check reads not applicable in a clean checkout, because the
+locked limits are kept outside the repository. In the project's folder,
+where it passes, the whole sign-off of the top on the same layout passed
+30 checks. Both builds gave the same databases and the same sign-off figures
+to the last digit, apart from the bench's simulation time.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1` (a1e0ca3), and the RTL has been
-frozen since commit 75532c8. From a clean checkout of the release commit,
+Release 1.1 is the commit tagged `v1.1` (a1e0ca3). From a clean checkout of the release commit,
 `make signoff` rebuilt both levels to GDS and ran the whole sign-off of each
 level and the project's own checks in 63 minutes, and `make release` ran the
 release bars in 57 minutes:
@@ -69,9 +81,9 @@ checkout of commit 362e32f (`runs/signoff-runs.rst`).
 
 ## Targets and results
 
-Figures come from the layouts of commit a0feec5: the tile of release 1.1
-(whose runs were repeated from a clean checkout of a1e0ca3) and the top
-after its threshold recovery, unless the table says otherwise. `runs/runs.csv` lists every run, each `.rst`
+Figures come from the runs of release 1.2 (layouts of commit 09035ae, in
+the project's folder and from a clean checkout) unless the table says
+otherwise. `runs/runs.csv` lists every run, each `.rst`
 beside it records one, and `runs/signoff.csv` holds the figures of the last
 whole sign-off run of each level.
 
@@ -102,8 +114,9 @@ What is closed:
 - RTL of both levels, frozen at commit 75532c8
 - the bench: nine runs pass at `W` = 80 and 48, with coverage and mutants;
   of the top's mutant survivors, the one left cannot reach any port
-- `SIGNOFF PASS` at both levels on the layouts of one commit, with every
-  own check passing on the same layouts: flat timing,
+- `SIGNOFF PASS` and the release bars at both levels on the layouts of one
+  commit, rebuilt from a clean checkout, with every own check passing on
+  the same layouts: flat timing,
   scan shift through every chain at both levels, the four-state reset
   check, the floorplan targets, the barred-cell check, the IR budget and
   the hot spots
@@ -114,9 +127,7 @@ What is closed:
 
 What is open:
 
-- nothing in `signoff/pending`
-- the release bars and a clean-checkout `make signoff` on the top's new
-  layout (release 1.1 passed both)
+- nothing in `signoff/pending`, and nothing else known
 
 Figures that pass with little margin:
 
