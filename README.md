@@ -104,7 +104,7 @@ whole sign-off run of each level.
 | Static IR drop at the virus | 0.6% tile, 1.8% top (3% at 1.25 times) | tile 0.272% VDD, 0.260% VSS; top 0.452% VDD, 0.495% VSS; 0.91% (VDD) and 0.94% (VSS) summed at 1.25 times | whole sign-off; ir-budget |
 | Hot spots | cleared in the grid and the clock tree | none at either level: the tile's worst window 1.91 mV (half its limit is 2.1 mV), the worst tile at the top 6.12 mV (threshold 6.65 mV) | hot-spots |
 | Power on the virus | | tile 7.96 mW, whole fabric 69.60 mW, at TT | whole sign-off of each level |
-| CI | about 20 minutes | 23 steps in 724 s on a clean clone of commit 30ae6bb with an empty HOME | .ci/run |
+| CI | about 20 minutes | 23 steps in 612 s on a clean clone of commit 6ee8c61 with an empty HOME | .ci/run |
 
 What is closed:
 
