@@ -269,7 +269,8 @@ A second review of the plan worked four more cases through it.
 Mutant survivors
 ----------------
 
-The top's mutant draw left three survivors before the tests below.
+The mutant draws left four survivors before the tests below, three in
+the top's draw and the last in the tile's.
 
 ===========================================  ===========================================  ==========
 Survivor                                     Test                                         Result
@@ -283,6 +284,11 @@ bit 14 of the ``CRC_ERRORS`` count           ``counters`` sends 16,400 frames wi
                                              of 2^14
 ``reg_addr[7]`` stuck at 0 in the            ``registers`` reads and writes 0xA0 to       survives
 ``REGION_ID`` decode                         0xBC and expects ``reg_err``
+crossbar select bit 3 stuck at 0 in the      ``sweep`` steps every crossbar select        caught
+decode of code 81 (``u_tile_0``, cluster     through every code of its field (128 at
+2, LUT 4, input 1), which then also          ``W`` = 80), where it stopped at code 88
+matches code 89                              before, and every code past the last
+                                             choice must read 0
 ===========================================  ===========================================  ==========
 
 The third changes ``id_access`` only at 0xB8, where the decode of known

@@ -124,8 +124,8 @@ class SweepTest(unittest.TestCase):
                         switch[stage * width + j].add(config.switch[stage][j])
                 for m in range(32):
                     links[m].add(config.link_select[m])
-            self.assertEqual(sweep_modulus(params), width + 9)
-            self.assertTrue(all(found == set(range(width + 9)) for found in codes))
+            self.assertEqual(sweep_modulus(params), 1 << params.XB)
+            self.assertTrue(all(found == set(range(1 << params.XB)) for found in codes))
             self.assertTrue(all(found == set(range(4)) for found in switch))
             self.assertTrue(all(found == set(range(16)) for found in links))
 

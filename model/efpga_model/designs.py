@@ -232,9 +232,11 @@ XOR_TABLES = (0x6996, 0x9669)
 
 
 def sweep_modulus(params):
-    """Crossbar codes a sweep steps through: every choice, then the first
-    code that gives 0 where the field can hold it."""
-    return min(params.W + LUTS + 1, 1 << params.XB)
+    """Crossbar codes a sweep steps through: every code of the field, so
+    that each code past the last choice is read as 0 at some step. A
+    decode of a choice that also matched one of those codes would pass a
+    sweep that stopped at the first of them."""
+    return 1 << params.XB
 
 
 def sweep_design(rng, params, region_id):
