@@ -429,3 +429,35 @@ project folder's build. The figures of both ``report.json`` files are
 equal except the bench's simulation time, and so are the reports of the
 own checks, apart from their paths. The release bars of the top were run
 only in this checkout.
+
+Release 1.3: the sweep reads every crossbar code
+------------------------------------------------
+
+The whole sign-off runs of release 1.2 left one survivor in the tile's
+mutant draw, which the README did not list::
+
+    26,all,survived,,"rtl/efpga_crossbar.sv:23: g_cluster[2].u_cluster.g_lut[4].g_input[1].u_crossbar.select[3] stuck at 0 in 'select == XB'(v)', ..."
+
+The decode is that of code 81 (0x51, cluster flop 1). With bit 3 of the
+select stuck at 0 it also matches code 89 (0x59), which lies past the last
+choice and must read 0. The sweep stepped every crossbar select through
+the choices and the first code past them (88), so no run ever set code 89.
+The sweep now steps through every code of the field, 128 at ``W`` = 80 and
+64 at ``W`` = 48 (commit ca0554a), and its vectors were generated again by
+``model/generate.py``. The RTL and the layouts are unchanged.
+
+==============================  ============  ============
+Figure                          release 1.2   release 1.3
+==============================  ============  ============
+sweep steps at ``W`` = 80       89            128
+sweep steps at ``W`` = 48       114           128
+sweep run in the bench          24 us         34 us
+tile mutants, all / control     29 of 30 /    30 of 30 /
+                                20 of 20      20 of 20
+top mutants, all / control      29 of 30 /    29 of 30 /
+                                20 of 20      20 of 20
+==============================  ============  ============
+
+A run of bench and mutants of the tile in the project's folder caught
+mutant 26 in ``test=sweep``, and the top's draw kept only the register
+decode that ``doc/design_review.rst`` lists.
