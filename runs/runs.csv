@@ -20,3 +20,5 @@ clean-tile,tile,80,release 1.1 from a clean checkout: make signoff and make rele
 clean-fabric,fabric,80,release 1.1 from a clean checkout: make signoff and make release PASS,59.9 (sign-off; both clocks),0,see fabric_clk,16.0 (sign-off),none,0,68229 die,a1e0ca3,signoff-runs.rst
 vt-fabric,fabric,80,whole sign-off PASS (30 checks); routed threshold recovery to LVT,35.2 (sign-off; both clocks),0,see fabric_clk,16.0 (sign-off),none,0,68229 die; SLVT 3.8%,a0feec5,signoff-runs.rst
 clean-r12-fabric,fabric,80,release 1.2 from a clean checkout: make signoff and make release PASS,35.2 (sign-off; both clocks),0,see fabric_clk,16.0 (sign-off),none,0,68229 die; SLVT 3.8%,09035ae,signoff-runs.rst
+r13-tile,tile,80,release 1.3: make signoff and make release PASS from an empty build; sweep steps every crossbar code,36.9 (sign-off; both clocks),0,see fabric_clk,5.4 (sign-off),GR one edge within free tracks,0,6390 die; 57.68% routed,ab97cdd,signoff-runs.rst
+r13-fabric,fabric,80,release 1.3: make signoff and make release PASS from an empty build,35.2 (sign-off; both clocks),0,see fabric_clk,16.0 (sign-off),none,0,68229 die; SLVT 3.8%,ab97cdd,signoff-runs.rst

@@ -461,3 +461,25 @@ top mutants, all / control      29 of 30 /    29 of 30 /
 A run of bench and mutants of the tile in the project's folder caught
 mutant 26 in ``test=sweep``, and the top's draw kept only the register
 decode that ``doc/design_review.rst`` lists.
+
+The layouts of release 1.3 were then rebuilt on a replaced machine, in the
+project's folder laid anew at commit ab97cdd (the sources, flow and
+sign-off configuration of ca0554a) with an empty ``build/``. Every stage of
+both levels ran from synthesis. ``make signoff`` took 1,885 s and
+``make release`` 1,523 s::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, check-targets, ir-maps, ir-budget, hot-spots
+    SIGNOFF PASS tile (--release): 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fabric (--release): 31 passed; not applicable: frozen, antenna, rebuilt
+
+The figures equal those of release 1.2 to the last digit, apart from the
+bench's simulation time and the tile's mutants: tile setup +36.944 ps and
+hold +5.435 ps (FF), top setup +35.211 ps and hold +16.002 ps, flat hold
++6.5 ps inside a tile, virus power 7.963 mW for the tile and 69.602 mW for
+the fabric, IR drop summed at 1.25 times the power 0.906% (VDD) and 0.944%
+(VSS), no hot spot at either level. The tile's draw caught 30 of 30 and
+20 of 20, the top's 29 of 30 and 20 of 20 (survivor 8, the register decode
+that ``doc/design_review.rst`` lists). ``runs/signoff.csv`` was written
+again by ``--record`` with the same values.

@@ -19,9 +19,33 @@ The specification is in `doc/`: start with `doc/interface.rst` and
 hot-spot thresholds, and `doc/integration.rst` tells chip integration what
 it gets and what it must provide.
 
+## Release 1.3
+
+Release 1.3 is the commit tagged `v1.3`, which carries this README. It
+differs from release 1.2 only in the bench: its sweep now steps every code
+of each crossbar select field, which catches the tile's last mutant
+survivor (`runs/signoff-runs.rst`). The RTL, the flow and the layouts are
+unchanged, the RTL frozen since commit 75532c8.
+
+On a replaced machine, in the project's folder laid anew at commit ab97cdd
+(the sources, flow and sign-off configuration of ca0554a, kept unchanged
+by the release commit) with an empty `build/`, `make signoff` rebuilt both
+levels from synthesis to GDS and ran the whole sign-off of each level and
+the project's own checks in 31 minutes, and `make release` ran the release
+bars in 25 minutes:
+
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF PASS tile (--release): 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fabric (--release): 31 passed; not applicable: frozen, antenna, rebuilt
+    own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, check-targets, ir-maps, ir-budget, hot-spots
+
+The figures equal those of release 1.2 to the last digit, apart from the
+bench's simulation time and the tile's mutant draw, now 30 of 30.
+
 ## Release 1.2
 
-Release 1.2 is the commit tagged `v1.2`, which carries this README. It
+Release 1.2 is the commit tagged `v1.2`. It
 differs from release 1.1 by a routed ECO stage of the top, which gives LVT
 back to every SLVT cell whose paths keep 35 ps of setup, the margin of the
 tile's own ECO. The top's SLVT share fell from 24.0% to 3.8%, its leakage
@@ -81,9 +105,9 @@ checkout of commit 362e32f (`runs/signoff-runs.rst`).
 
 ## Targets and results
 
-Figures come from the runs of release 1.2 (layouts of commit 09035ae, in
-the project's folder and from a clean checkout) unless the table says
-otherwise. `runs/runs.csv` lists every run, each `.rst`
+Figures come from the runs of release 1.3 (layouts of commit ab97cdd,
+rebuilt from an empty `build/` in the project's folder) unless the table
+says otherwise. `runs/runs.csv` lists every run, each `.rst`
 beside it records one, and `runs/signoff.csv` holds the figures of the last
 whole sign-off run of each level.
 
@@ -99,12 +123,12 @@ whole sign-off run of each level.
 | Frame throughput | 1 frame per configuration cycle | 1.000 cycles per frame | bench |
 | Swap time | at most 24 fabric cycles | 18.92, worst over all runs | bench |
 | Clamp window | exactly 3 fabric cycles | 3 shortest, 3 longest | bench |
-| Mutants, all modules / control | 85% / 70% | top 29 of 30 / 20 of 20; tile 29 of 30 / 20 of 20 | sign-off mutants |
+| Mutants, all modules / control | 85% / 70% | top 29 of 30 / 20 of 20; tile 30 of 30 / 20 of 20 | sign-off mutants |
 | SLVT share | at most 25% of cells | tile 2.6%, top 3.8% | check-targets |
 | Static IR drop at the virus | 0.6% tile, 1.8% top (3% at 1.25 times) | tile 0.272% VDD, 0.260% VSS; top 0.452% VDD, 0.495% VSS; 0.91% (VDD) and 0.94% (VSS) summed at 1.25 times | whole sign-off; ir-budget |
 | Hot spots | cleared in the grid and the clock tree | none at either level: the tile's worst window 1.91 mV (half its limit is 2.1 mV), the worst tile at the top 6.12 mV (threshold 6.65 mV) | hot-spots |
 | Power on the virus | | tile 7.96 mW, whole fabric 69.60 mW, at TT | whole sign-off of each level |
-| CI | about 20 minutes | 23 steps in 612 s on a clean clone of commit 6ee8c61 with an empty HOME | .ci/run |
+| CI | about 20 minutes | 23 steps in 441 s on a clean clone of commit ab97cdd with an empty HOME | .ci/run |
 
 What is closed:
 
@@ -113,9 +137,10 @@ What is closed:
   (`make model`)
 - RTL of both levels, frozen at commit 75532c8
 - the bench: nine runs pass at `W` = 80 and 48, with coverage and mutants;
-  of the top's mutant survivors, the one left cannot reach any port
+  the tile's draw has no survivor; of the top's, the one left (bit 7 of
+  the register address in the region decode) cannot reach any port
 - `SIGNOFF PASS` and the release bars at both levels on the layouts of one
-  commit, rebuilt from a clean checkout, with every own check passing on
+  commit, rebuilt from an empty `build/`, with every own check passing on
   the same layouts: flat timing,
   scan shift through every chain at both levels, the four-state reset
   check, the floorplan targets, the barred-cell check, the IR budget and
