@@ -232,6 +232,8 @@ Address  Name             Access  Contents
                                   write clears
 0x18     ``FRAMES``       RC      frames written to a shadow plane; any write
                                   clears
+0x1C     ``FIRST_DROP``   RO, RC  first frame dropped since the last read (from
+                                  release 1.4, see `First dropped frame`_)
 0x20     ``REGION_ID0``   RO      ``[15:0]`` region 0 identifier
 0x24 to  ``REGION_ID1``   RO      regions 1 to 7, at 0x20 + 4 r
 0x3C     to ``7``
@@ -243,6 +245,69 @@ acknowledge is high.
 
 The three counters are 32 bits wide, reset to 0 by the configuration reset,
 and saturate at 0xFFFFFFFF. The drop flags reset to 0.
+
+``FIRST_DROP`` is added by ECO 1 in release 1.4. In releases 1.0 to 1.3,
+0x1C is not in the table, and every access to it completes with
+``reg_err`` = 1.
+
+First dropped frame
+~~~~~~~~~~~~~~~~~~~
+
+``FIRST_DROP`` names the first frame that was dropped since it was last
+read, by its position in the stream. Every read of it that completes with
+``reg_err`` = 0 returns its value and clears it on the same edge. A write
+to it completes with ``reg_err`` = 1 and no effect, as for any read-only
+register.
+
+=======  ===================================================================
+Bits     Contents
+=======  ===================================================================
+[15:0]   position: frames checked since the last clear before the dropped
+         one, so the first frame after the clear is at position 0;
+         saturates at 0xFFFF
+[23:16]  ``s_axis_tdest`` of the dropped frame as accepted; it can be
+         trusted only when bit 25 is 1, because a CRC mismatch may lie in
+         ``tdest``
+[24]     1 when the frame was dropped for a CRC mismatch
+[25]     1 when the frame was dropped for a slot out of range with a good CRC
+[29:26]  0
+[30]     1 when a later frame was dropped too
+[31]     1 when a frame was dropped since the last clear
+=======  ===================================================================
+
+While bit 31 is 0 the whole register reads 0. The frame's position is
+counted on the edge that checks it, which is the edge after the edge that
+accepted it, and is the same edge on which ``CRC_ERRORS``, ``ADDR_ERRORS``
+or ``FRAMES`` counts it. The capture is taken on that edge whether or not a
+counter has saturated, and a frame with a CRC mismatch and a slot out of
+range is a CRC drop, as for the counters. The first drop since the clear
+stands, and a later drop only sets bit 30.
+
+A read of ``FIRST_DROP`` starts, completes and clears on the edge that
+samples ``reg_req`` high. Call it edge R. The value read is the register as
+it stood before edge R. A frame checked on edge R, which is a frame
+accepted on edge R - 1, belongs to the new count and takes position 0. So
+every frame accepted on edge R - 2 or earlier is counted before the clear,
+and every frame accepted on edge R - 1 or later is counted after it. A
+drop checked on edge R is therefore recorded after the clear, with
+position 0, and no drop is lost between a read and its clear.
+
+The configuration reset clears the register and the position count, and
+the fabric reset leaves both alone. A frame accepted before ``cfg_rst_n``
+falls is checked before the internal reset acts, so its drop is recorded
+and then cleared with the counters. After a configuration reset the
+register reads 0. A ``reg_req`` that is already high on the last edge of
+the reset completes with ``reg_err`` = 1, as described under
+`Register port`_, and does not clear the register.
+
+To resend after a drop, stop the stream, read ``FIRST_DROP``, and resend
+every frame from its position onwards in the same order, counting positions
+from the first frame that you sent after your previous read. Clear the
+affected regions' drop flags through ``DROP`` before the swap. When bit 30
+is 1, frames after the first drop were dropped as well, and resending from
+the first drop's position covers them. Reading ``FIRST_DROP`` while the
+stream is stopped keeps the count unambiguous, since the split above
+depends on the edge on which a frame was accepted.
 
 Simultaneous events
 ~~~~~~~~~~~~~~~~~~~
@@ -260,6 +325,20 @@ Swap write sampled and a frame accepted   The frame is accepted, drains and is
 Frame ``valid`` and reset assertion       A frame already accepted is either
                                           written whole or not at all, never in
                                           part (see `Resets`_).
+``FIRST_DROP`` read and a drop checked    The read returns the value before
+                                          the edge. The drop is recorded after
+                                          the clear, at position 0.
+``FIRST_DROP`` read and a good frame      The frame is the first of the new
+checked                                   count, and the next frame takes
+                                          position 1.
+Frame in flight across a ``FIRST_DROP``   A frame accepted on the edge before
+read                                      the read is counted after the clear.
+                                          One accepted two edges before it, or
+                                          earlier, is counted before it.
+Drop checked while ``cfg_rst_n`` is low   The drop is recorded. The internal
+                                          reset then clears the register and
+                                          the position count, and a read after
+                                          the reset returns 0.
 ========================================  ======================================
 
 Swap
