@@ -277,6 +277,9 @@ include flow/fabric/fabric.mk
 # Hand-off views of both levels
 include flow/handoff.mk
 
+# ECO 1 on the released top
+include eco/eco1.mk
+
 include scripts/checks.mk
 include scripts/ci.mk
 include model/model.mk

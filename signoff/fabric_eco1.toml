@@ -1,0 +1,96 @@
+# Fabric top level after ECO 1: implementation settings for sign-off
+include = ["signoff/fabric.limits.toml", "signoff/fabric_bumps.toml"]
+name = "fabric-eco1"
+design = "designs/fabric_eco1.json"
+patience = 2
+
+[files]
+synth = "build/eco1/synth/efpga_fabric.v"
+def = "build/fabric/orfs/results/asap7/fabric/eco1/6_final.def"
+gds = "build/fabric/orfs/results/asap7/fabric/eco1/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fabric_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fabric_shift.sdc"]
+
+# The tile, hardened once and placed eight times
+[[macro]]
+name = "efpga_tile"
+lef = "build/tile/views/efpga_tile.lef"
+gds = "build/tile/results/asap7/efpga_tile/base/6_final.gds"
+lib = { slow = "build/tile/views/efpga_tile_slow.lib", typical = "build/tile/views/efpga_tile_typical.lib", fast = "build/tile/views/efpga_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0, "u_tile_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped to scan flops after the floorplan and stitched ahead of the tile chains after global placement, so the tiles' scan inputs are rewired"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port is 32 bits wide, and no writable field of the register map lies above bit 7"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_swap_control.request_q"]
+reason = "swap request level into the fabric clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_swap_control.acknowledge_q"]
+reason = "swap acknowledge level back to the configuration clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_reset_sync.reset_q"]
+reason = "fabric internal reset, at least 16 fabric cycles long, seen by the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_swap_control.mask_q*"]
+reason = "the mask loads as the request rises and the sequencers read it only on the start register, which follows the request synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tile_*/region_id*"]
+reason = "the identifier copies load only while no swap is pending and the synchronised acknowledge is low"
+
+# The port sees s_axis_tready fall at once with the reset, and the ingest
+# takes a frame only on that same gated ready, so its valid flop and clock
+# gate see the reset's asynchronous fall. A frame caught there travels with
+# its valid bit, and the internal reset clears the spine two edges later,
+# so a frame is written whole or not at all, never in part.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_ingest.valid_q", "u_ingest.u_frame_gate.u_icg"]
+reason = "s_axis_tready falls at once with the configuration reset, and the ingest accepts only on that gated ready; a frame caught as the reset falls is written whole or dropped whole"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fabric_rst_n", "cfg_rst_n"]
+reason = "each reset port clears its own synchroniser asynchronously"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["fabric_rst_n", "cfg_rst_n"]
+reason = "in test mode the reset ports bypass their synchronisers so that scan controls them"
+
+[power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+
+# A swap sequence one cycle longer clamps a running region for four cycles,
+# which the bench and the clamp goal must both refuse
+[[fault]]
+name = "longer_clamp_bench"
+patch = "tests/faults/eco1_longer_clamp.patch"
+fails = "bench"
