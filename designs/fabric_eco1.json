@@ -68,7 +68,9 @@
       "+test=fabric_reset",
       "+test=workload",
       "+test=sweep",
-      "+test=counters"
+      "+test=counters",
+      "+test=first_drop +cases=build/eco1/src/tests/cases",
+      "+test=first_drop_resets +cases=build/eco1/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -94,3 +94,10 @@ from_ns = "virus_start_ns"
 name = "longer_clamp_bench"
 patch = "tests/faults/eco1_longer_clamp.patch"
 fails = "bench"
+
+# A clearing read that leaves the first-drop register as it was, which the
+# ECO's bench must catch
+[[fault]]
+name = "first_drop_kept_bench"
+patch = "tests/faults/eco1_first_drop_kept.patch"
+fails = "bench"
