@@ -70,7 +70,8 @@
       "+test=sweep",
       "+test=counters",
       "+test=first_drop +cases=build/eco1/src/tests/cases",
-      "+test=first_drop_resets +cases=build/eco1/src/tests/cases"
+      "+test=first_drop_resets +cases=build/eco1/src/tests/cases",
+      "+test=first_drop_count +cases=build/eco1/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -22,7 +22,7 @@ $(ECO1_SRC)/applied: $(ECO1)/stamps/src
 	cp -r tests/cases $(ECO1_SRC)/tests/
 	for patch in $(ECO1_PATCHES); do echo "eco1: $$patch"; patch -s -p1 -d $(ECO1_SRC) < $$patch; done
 	find $(ECO1_SRC) -name '*.orig' -delete
-	python3 $(ECO1_SRC)/model/generate.py --run first_drop --run first_drop_resets
+	python3 $(ECO1_SRC)/model/generate.py --run first_drop --run first_drop_resets --run first_drop_count
 	touch $@
 
 eco1-sources: $(ECO1_SRC)/applied

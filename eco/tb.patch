@@ -1,15 +1,27 @@
 # ECO 1 bench: first-drop register runs
 --- a/tb/efpga_tb.sv
 +++ b/tb/efpga_tb.sv
-@@ -45,6 +45,7 @@
+@@ -11,7 +11,9 @@
+   localparam int XB = crossbar_bits(W);
+   localparam int SWITCH_BASE = column_switch_base(W);
+   localparam int LINK_BASE = column_link_base(W);
+-  localparam int HISTORY = 32768;
++  // Every edge of a run is kept, and first_drop_count takes about 154,000
++  // fabric edges
++  localparam int HISTORY = 1 << 18;
+   localparam int MAX_FRAMES = 1024;
+   localparam int MAX_RECORDS = 32768;
+ 
+@@ -45,6 +47,8 @@
    localparam int WORKLOAD_END = 1950;
    localparam int COUNTERS_DROPS = 16400;
    localparam int COUNTERS_END = 30000;
 +  localparam int FIRST_DROP_RESETS_END = 2000;
++  localparam int FIRST_DROP_COUNT_END = 2000;
  
    // Register map
    localparam logic [7:0] PARAMS = 8'h00;
-@@ -54,6 +55,7 @@
+@@ -54,6 +58,7 @@
    localparam logic [7:0] CRC_ERRORS = 8'h10;
    localparam logic [7:0] ADDR_ERRORS = 8'h14;
    localparam logic [7:0] FRAMES = 8'h18;
@@ -17,7 +29,7 @@
    localparam logic [7:0] REGION_ID0 = 8'h20;
  
    localparam int SWAP_ACK_LIMIT = 24;
-@@ -105,7 +107,7 @@
+@@ -105,7 +110,7 @@
    int load_total;
    int reset_offset_last = FABRIC_RESET_ACK_LAST;
    int unmapped_total = 14;
@@ -26,7 +38,7 @@
    int register_span = 64;
    int address_bits = 8;
    int step_total;
-@@ -163,6 +165,7 @@
+@@ -163,6 +168,7 @@
    bit c_ack [HISTORY];
    bit c_err [HISTORY];
    logic [31:0] c_rdata [HISTORY];
@@ -34,7 +46,7 @@
  
    // Samples are taken one picosecond before each rising edge, which is
    // what the edge itself samples in a zero-delay simulation.
-@@ -355,11 +358,14 @@
+@@ -355,11 +361,14 @@
    int cfg_port_rise_edge = -1;
    bit cfg_recovering = 1'b0;
    int held_answers = 0;
@@ -49,7 +61,7 @@
  
    function automatic bit is_region_id(logic [7:0] address);
      return address >= REGION_ID0 && address <= REGION_ID0 + 8'h1C && address[1:0] == 2'b00;
-@@ -377,6 +383,7 @@
+@@ -377,6 +386,7 @@
      c_ack[e] = bit_is(reg_ack);
      c_err[e] = bit_is(reg_err);
      c_rdata[e] = reg_rdata;
@@ -57,7 +69,7 @@
      frame_kind[e] = -1;
      if (c_valid[e] && c_ready[e] && stream_queue.size() > 0)
        frame_kind[e] = stream_queue[0].kind;
-@@ -492,6 +499,7 @@
+@@ -492,6 +502,7 @@
      access_open = 1'b0;
      if (access_held) begin
        held_answers++;
@@ -65,7 +77,7 @@
        if (!c_err[e])
          fail($sformatf("reg_req held through a configuration reset answered without reg_err (cfg edge %0d)", e));
        access_held = 1'b0;
-@@ -512,8 +520,13 @@
+@@ -512,8 +523,13 @@
      end
    endfunction
  
@@ -80,7 +92,7 @@
      if (!c_we[e])
        return;
      case (c_addr[e])
-@@ -545,13 +558,38 @@
+@@ -545,13 +561,38 @@
      return flags;
    endfunction
  
@@ -121,7 +133,7 @@
    endfunction
  
    // -------------------------------------------------------------------
-@@ -633,7 +671,7 @@
+@@ -633,7 +674,7 @@
    endtask
  
    function automatic bit mapped(logic [7:0] address);
@@ -130,7 +142,7 @@
    endfunction
  
    function automatic bit writable(logic [7:0] address);
-@@ -658,6 +696,7 @@
+@@ -658,6 +699,7 @@
        ADDR_ERRORS: value = expected_count(1, e);
        FRAMES: value = expected_count(2, e);
        SWAP: value = '0;
@@ -138,7 +150,7 @@
        default: begin
          int r = (address - REGION_ID0) / 4;
          value[15:0] = region_id[r];
-@@ -1232,6 +1271,7 @@
+@@ -1232,6 +1274,7 @@
      reg_expect(CRC_ERRORS, 32'h0);
      reg_expect(ADDR_ERRORS, 32'h0);
      reg_expect(FRAMES, 32'h0);
@@ -146,7 +158,7 @@
    endtask
  
    task automatic run_load();
-@@ -1433,9 +1473,9 @@
+@@ -1433,9 +1476,9 @@
    endtask
  
    task automatic run_registers();
@@ -158,7 +170,7 @@
      logic [31:0] status;
      int start_a;
      int start_b;
-@@ -2075,6 +2115,349 @@
+@@ -2075,6 +2118,383 @@
    endtask
  
    // -------------------------------------------------------------------
@@ -504,16 +516,68 @@
 +    finish_run(FIRST_DROP_RESETS_END);
 +  endtask
 +
++  // No region runs, so user_out is checked only up to FIRST_DROP_COUNT_END,
++  // long before the streams end
++  task automatic run_first_drop_count();
++    int mixed = 'h5C5A;
++    int past = 'h10004;
++    logic [127:0] data = config_frame(0, 0)[127:0];
++    reset_both();
++    reg_expect(FIRST_DROP, 32'h0);
++
++    $display("slot drop after %0d good frames", mixed);
++    void'(push_good(mixed));
++    void'(push_frame(sealed(8'hBE, data), BAD_SLOT));
++    void'(push_good(2));
++    wait_stream_idle();
++    first_drop_expect(drop_value(1'b0, BAD_SLOT, 8'hBE, mixed), "slot drop at position 0x5C5A");
++
++    $display("CRC drop after %0d good frames, then a slot drop", past);
++    void'(push_good(past));
++    void'(push_frame(crc_broken(sealed(8'hD9, data)), BAD_CRC));
++    void'(push_good(2));
++    void'(push_frame(sealed(8'h3F, data), BAD_SLOT));
++    wait_stream_idle();
++    first_drop_expect({1'b1, 1'b1, 4'b0, 1'b0, 1'b1, 8'hD9, 16'hFFFF}, "CRC drop past the saturation at 0xFFFF");
++
++    $display("CRC drop after the saturated count is cleared");
++    void'(push_good(3));
++    void'(push_frame(crc_broken(config_frame(0, 6)), BAD_CRC));
++    wait_stream_idle();
++    first_drop_expect(drop_value(1'b0, BAD_CRC, 8'h06, 3), "CRC drop at position 3 after the saturation");
++    reg_expect(CRC_ERRORS, 2);
++    reg_expect(ADDR_ERRORS, 2);
++    finish_run(FIRST_DROP_COUNT_END);
++  endtask
++
 +  // -------------------------------------------------------------------
    // Main
  
    initial begin : main
-@@ -2116,6 +2499,8 @@
+@@ -2116,6 +2536,9 @@
        "workload": run_workload();
        "sweep": run_sweep();
        "counters": run_counters();
 +      "first_drop": run_first_drop();
 +      "first_drop_resets": run_first_drop_resets();
++      "first_drop_count": run_first_drop_count();
        default: fail($sformatf("unknown run %s", test));
      endcase
  
+@@ -2129,12 +2552,13 @@
+     $finish;
+   end
+ 
+-  // The sweep streams a configuration of every region at each step, and
+-  // the counters run 2^14 frames
++  // The sweep streams a configuration of every region at each step, the
++  // counters run 2^14 frames, and first_drop_count about 89,000
+   initial begin : watchdog
+     real limit_ns;
+     wait (clocks_ready);
+-    limit_ns = test == "sweep" ? 60000.0 : test == "counters" ? 45000.0 : 30000.0;
++    limit_ns = test == "sweep" ? 60000.0 : test == "counters" ? 45000.0 : test == "first_drop_count" ? 200000.0
++               : 30000.0;
+     #(limit_ns);
+     $error("BENCH FAIL watchdog: run %s still going after %0.0f us", test, limit_ns / 1000.0);
+     $finish;
