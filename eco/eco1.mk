@@ -30,3 +30,6 @@ eco1-sources: $(ECO1_SRC)/applied
 # Fail on any cell that the layout may not use in the ECO's top
 check-barred-eco1:
 	scripts/check_barred.sh $(ECO1_RESULTS)/6_final.v '$(FABRIC_DONT_USE)' '$(BARRED_KEPT)'
+
+# Patch, layout, views and pictures of ECO 1
+include flow/eco1/eco1.mk
