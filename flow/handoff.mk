@@ -3,16 +3,19 @@
 .PHONY: handoff handoff-copy check-virus-loader test-virus-loader
 
 HANDOFF ?= build/handoff
+HANDOFF_IR_FABRIC ?= build/signoff/fabric-eco1
 HANDOFF_TEST := build/handoff_test
 HANDOFF_WIDTH := $(shell sed -n 's/^`define EFPGA_CHANNEL_WIDTH \([0-9][0-9]*\)$$/\1/p' rtl/efpga_pkg.sv)
 VIRUS_LOADER := tests/cases/w$(HANDOFF_WIDTH)/workload.loader.txt
 
-# Lay out both levels where they are out of date, then copy. The top is laid
-# out in a second make, which finds the routed tile's views that the first
-# one wrote.
+# Lay out both levels where they are out of date, apply ECO 1 to the top,
+# then copy. The top is laid out in a second make, which finds the routed
+# tile's views that the first one wrote. The top handed off is the ECO's.
 handoff:
 	$(MAKE) --no-print-directory routed-tile check-barred-tile
 	$(MAKE) --no-print-directory fabric-views check-barred-fabric
+	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory eco1 eco1-views check-barred-eco1
 	$(MAKE) --no-print-directory handoff-copy
 
 # Files of one level: routed database and DEF, GDS, netlist, abstract,
@@ -66,21 +69,21 @@ handoff-copy: check-virus-loader
 
 # Copy the layouts and views
 	$(call handoff_level,tile,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_CORNERS))
-	$(call handoff_level,fabric,$(FABRIC_RESULTS),$(FABRIC_VIEWS),$(FABRIC_CORNERS))
+	$(call handoff_level,fabric,$(ECO1_RESULTS),$(ECO1_VIEWS),$(FABRIC_CORNERS))
 	cp $(VIRUS_LOADER) $(HANDOFF)/fabric/efpga_fabric_virus.txt
 
 # Draw the drop maps at the virus load, which fails if either sign-off run
 # read another layout than the one copied above
-	$(call ir_report,maps,$(IR_TILE_OUT),$(IR_FABRIC_OUT)) --liberty $(IR_LIBERTY) --out $(HANDOFF)/ir
+	$(call ir_report,maps,$(IR_TILE_OUT),$(HANDOFF_IR_FABRIC)) --liberty $(IR_LIBERTY) --out $(HANDOFF)/ir
 	@echo "handoff: figures of the maps in $(HANDOFF)/ir/figures.txt"
 	@printf '%s\n\n' "Static IR drop at the power-virus load, from the sign-off runs below" > $(HANDOFF)/ir/figures.txt
 	@{ printf '%s\t' level rail 'drop mV' 'drop %' 'limit %' 'power mW' 'ir check'; echo 'worst node'; \
-	  $(call handoff_rails,tile,$(IR_TILE_OUT)); $(call handoff_rails,fabric,$(IR_FABRIC_OUT)); } \
+	  $(call handoff_rails,tile,$(IR_TILE_OUT)); $(call handoff_rails,fabric,$(HANDOFF_IR_FABRIC)); } \
 	  | column -t -s $$'\t' >> $(HANDOFF)/ir/figures.txt
 	@{ echo; echo "The power is that of the whole level. The top counts each tile at the power of the tile's own run."; \
 	  echo "The maps are tile_VDD.png, tile_VSS.png, fabric_VDD.png and fabric_VSS.png, and hot_spots.txt lists their worst nodes."; \
 	  echo; \
-	  $(call handoff_run,tile,$(IR_TILE_OUT)); $(call handoff_run,fabric,$(IR_FABRIC_OUT)); } >> $(HANDOFF)/ir/figures.txt
+	  $(call handoff_run,tile,$(IR_TILE_OUT)); $(call handoff_run,fabric,$(HANDOFF_IR_FABRIC)); } >> $(HANDOFF)/ir/figures.txt
 	cat $(HANDOFF)/ir/figures.txt
 
 # Fail on any file that is missing or empty, then write the manifest

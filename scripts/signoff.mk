@@ -1,18 +1,19 @@
 # Sign-off of both levels, from the sources to the verdicts
 
-.PHONY: signoff signoff-tile signoff-fabric signoff-own release
+.PHONY: signoff signoff-tile signoff-fabric signoff-own signoff-eco1 signoff-own-eco1 release
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOG := build/signoff_all
 
 # Lay out the tile and sign it off, then the top on the tile's views, then
-# run the project's own checks on the same layouts. Every step runs, and
-# the target fails at the end if any of them failed.
+# run the project's own checks on the same layouts. ECO 1 then patches the
+# released top, and the ECO's top gets its own sign-off and own checks.
+# Every step runs, and the target fails at the end if any of them failed.
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@status=0; \
-	for step in signoff-tile signoff-fabric signoff-own; do \
+	for step in signoff-tile signoff-fabric signoff-own signoff-eco1 signoff-own-eco1; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG)/$$step.log 2>&1; then \
 	    echo "signoff: pass  $$step"; \
@@ -46,7 +47,35 @@ signoff-own:
 	done; \
 	exit $$status
 
-# The release bars of both levels, on the layouts that make signoff built
+# ECO 1 on the released top, with the checks of the released top's own
+# repeated on the ECO's layout and sources
+ECO1_OWN_CHECKS := scan-shift-fabric four-state flat-timing check-targets ir-maps ir-budget hot-spots
+ECO1_OWN_VARS := CHECKS=build/checks_eco1 CHECKS_FINAL=build/checks_final_eco1 TILE_STAGE=6_final \
+  SCAN_FABRIC_DB=$(ECO1_RESULTS)/6_final.odb SCAN_FABRIC_REPORT=$(ECO1_REPORTS)/scan_chains.txt \
+  FOUR_STATE_RTL='$(ECO1_SRC)/rtl/efpga_pkg.sv $(filter-out %/efpga_pkg.sv,$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)))' \
+  FOUR_STATE_NETLISTS='$(ECO1)/synth/efpga_fabric.v $(TILE)/synth/efpga_tile.v' \
+  FLAT_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO1_RESULTS)/6_final.spef \
+  TARGETS_FABRIC_DB=$(ECO1_RESULTS)/6_final.odb HOT_FABRIC_DEF=$(ECO1_RESULTS)/6_final.def \
+  IR_FABRIC_OUT=build/signoff/fabric-eco1
+
+signoff-eco1:
+	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory eco1 eco1-views check-barred-eco1
+	signoff run signoff/fabric_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+
+signoff-own-eco1:
+	@status=0; \
+	for check in $(ECO1_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(ECO1_OWN_VARS) > $(SIGNOFF_LOG)/$$check-eco1.log 2>&1; then \
+	    echo "own: pass  $$check on the ECO's top"; \
+	  else \
+	    echo "own: FAIL  $$check on the ECO's top, see $(SIGNOFF_LOG)/$$check-eco1.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The release bars of every level, on the layouts that make signoff built
 release:
 	signoff run signoff/tile.toml --release -j $(SIGNOFF_JOBS)
 	signoff run signoff/fabric.toml --release -j $(SIGNOFF_JOBS)
+	signoff run signoff/fabric_eco1.toml --release -j $(SIGNOFF_JOBS)
