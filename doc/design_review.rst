@@ -266,6 +266,68 @@ A second review of the plan worked four more cases through it.
        fails on the swap of both regions and then reads the stale
        identifier of region 5.
 
+ECO 1 review
+------------
+
+ECO 1 adds the ``FIRST_DROP`` register at 0x1C (release 1.4). Its plan, a
+clear-on-read capture of the first dropped frame on ``cfg_clk``, was
+reviewed in the same way before the patch was written. The ECO's bench is
+``tb/efpga_tb.sv`` with ``eco/tb.patch`` applied by ``make eco1-sources``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover and result
+   * - E1
+     - A read followed by a clear on a later edge loses a drop checked in
+       between, and so does a read that returns the value after its edge.
+       The loader then sees no drop, clears the flags of the regions that
+       it reloads, and one frame is never resent.
+     - serious
+     - The read returns the value before its edge and clears on that same
+       edge. A drop checked on that edge is recorded after the clear, at
+       position 0.
+     - Bench run ``first_drop`` of the ECO's bench (a read and a drop
+       checked on one edge, with and without an earlier drop standing, and
+       a read and a good frame on one edge). Result: passes in the
+       sign-off ``bench`` check of ``fabric-eco1``, and fails on a copy
+       whose clearing read keeps the register (planted fault
+       ``first_drop_kept_bench``).
+   * - E2
+     - A frame accepted just before the clearing read is checked on the
+       read's edge. If its position counts by acceptance while the capture
+       counts by the check, the loader resends from one position too late,
+       skips the dropped frame, clears the flags and swaps a region with a
+       stale slot.
+     - serious
+     - The position counts on the edge that checks a frame, which is the
+       same edge for the counters and the capture. A frame accepted on the
+       edge before the read counts after the clear. The specification says
+       so, and tells the loader to read with the stream stopped.
+     - Bench run ``first_drop`` of the ECO's bench (one frame accepted
+       on edge R - 2, reported before the clear, and one on R - 1,
+       reported after it). Result: passes in the sign-off ``bench`` check of
+       ``fabric-eco1``.
+   * - E3
+     - After a CRC mismatch the captured ``tdest`` can itself be the
+       corrupted field. A loader that resends by that region and slot
+       writes the wrong slot, clears the flags, and the swap goes ahead
+       with the true slot still stale.
+     - serious
+     - The register gives the position in the stream, and the cause bits
+       say whether ``tdest`` can be trusted (only with bit 25). The loader
+       resends by position.
+     - Bench run ``first_drop`` of the ECO's bench (region 5 slot 2 sent
+       with the ``tdest`` of region 1 slot 2, then resent from the
+       reported position, the flags cleared, and all eight regions swapped
+       and checked at ``user_out`` and by their identifiers). Result:
+       passes in the sign-off ``bench`` check of ``fabric-eco1``.
+
 Mutant survivors
 ----------------
 
@@ -296,3 +358,32 @@ addresses already refuses the access, so no port or register can see it.
 A proof of the register port's outputs and registers with and without the
 mutation found all 255 equal. It stays listed, because sign-off does not
 try such a proof on a design of this size.
+
+The draws of the ECO's bench were also repeated with sign-off's seeds 2 and
+3. Every mutant that fell in the ECO's logic was caught. Five mutants
+survive there, and each also survives the released bench on the released
+design at the same seed, so none comes from ECO 1. None has a test of its
+own yet.
+
+===============================================  ==========================================
+Survivor (seed)                                  Reason it is not seen
+===============================================  ==========================================
+a tile clock gate's clock inverted (2)           not known
+shadow plane bit 113 stuck at 1 (2)              not known
+the read-data clock gate's enable on             not known; a random register stress of
+``select_q`` stuck at 0 (2)                      3,000 accesses with frames and resets
+                                                 did not show it
+``loaded_q`` reset to 1 (2)                      as above
+a counter clock gate's enable stuck at 1 (3)     it adds clock pulses to a counter whose
+                                                 value does not change on them
+===============================================  ==========================================
+
+Two points of the specification can be seen only by their end state. The
+capture at a saturated ``CRC_ERRORS`` cannot be reached in simulation, since
+it takes 2^32 drops, so the bench shows instead that the capture does not
+change on the edges where the counters are cleared. A drop checked while
+``cfg_rst_n`` is low leaves only its end state at the ports: the register
+and ``CRC_ERRORS`` read 0 after the reset. A ``reg_req`` held through the
+end of a configuration reset is answered before any frame can be checked,
+so that its not clearing the register is seen only in that the next drop
+is still recorded.

@@ -58,13 +58,39 @@ models than in the layout.
 either level holds a cell that the layout may not use
 (``make check-barred-tile``, ``make check-barred-fabric``), and when the
 virus file differs from what the testbench sends. The IR maps are drawn
-from the sign-off runs in ``build/signoff/tile`` and ``build/signoff/fabric``
-(``IR_TILE_OUT``, ``IR_FABRIC_OUT``), and the hand-off stops if either run
-read another layout than the one it copies, so you run sign-off of both
-levels before you hand off. ``make handoff-copy`` does the copy alone, without
-the layout steps. It takes the views as the build holds them, so run it on
-its own only after ``make routed-tile`` and ``make fabric-views``. Set
-``HANDOFF`` to write to another folder.
+from the sign-off runs in ``build/signoff/tile`` and
+``build/signoff/fabric-eco1`` (``IR_TILE_OUT``, ``HANDOFF_IR_FABRIC``), and
+the hand-off stops if either run read another layout than the one it
+copies, so you run sign-off of the tile and of the ECO's top before you
+hand off. ``make handoff-copy`` does the copy alone, without the layout
+steps. It takes the views as the build holds them, so run it on its own
+only after ``make routed-tile``, ``make fabric-views``, ``make eco1`` and
+``make eco1-views``. Set ``HANDOFF`` to write to another folder.
+
+Changes in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 the top that you receive is the released top of release
+1.3 with ECO 1 applied to its routed database. ECO 1 adds the
+``FIRST_DROP`` register at 0x1C (see :doc:`interface`). Nothing changes at
+the pins. The ports, the pin shapes and their order, the outline, the
+supply straps and the place of every cell that the ECO keeps are those of
+release 1.3, and the ECO's sign-off compares all of them with the released
+database. The abstract LEF therefore describes the same block.
+
+These views change, so take all of them from the same commit:
+
+* the GDS, routed database, DEF, netlist and SPEF, for the 28 flops, the
+  clock gate and the logic that the ECO adds beside the register port;
+* the Liberty views, written again from the ECO's layout, because the
+  paths from ``reg_addr``, ``reg_req`` and ``reg_we`` into the read data
+  now run through new cells;
+* the scan chain on ``scan_in[9]``, which is 28 flops longer, so a test
+  program must shift it 28 more cycles. Chain 9 still does not invert.
+
+The tile, its views and the constraints of both levels are unchanged. A
+loader that never reads 0x1C sees no difference. Before release 1.4 an
+access to 0x1C completes with ``reg_err`` = 1.
 
 The tile as the top sees it
 ---------------------------
