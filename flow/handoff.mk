@@ -48,18 +48,19 @@ HANDOFF_RAILS_JQ = def need(value; what): if value == null then error("\($$run)/
      // error("\($$run): cannot read the drop \(.text)")) as $$drop \
   | [$$level, .name[5:], $$drop.mv, $$drop.pct, $$drop.limit, ($$power * 1000 | round / 1000), .status, $$drop.where] | @tsv
 
-# The run behind the figures: its verdict, workload and the layout it read
+# The run behind the figures: its verdict, workload and the layout it read,
+# which for the ECO's top is not its frozen start
 HANDOFF_RUN_JQ = def need(value; what): if value == null then error("\($$run)/report.json has no \(what)") \
   else value end; \
   "\($$level): \($$run), sign-off \(need(.version; "version")), verdict \(need(.verdict; "verdict"))", \
   "  power \(need(.checks.power.items | map(select(.name == "total")) | first; "power total").text)", \
   (need(.checks.power.notes; "power notes")[] | "  \(.)"), \
   (need(.checks.ir.notes; "ir notes")[] | "  \(.)"), \
-  (need(.inputs | to_entries | map(select(.key | endswith("/6_final.def"))) | first; "layout") \
+  (need(.inputs | to_entries | map(select(.key | endswith($$layout))) | first; "layout \($$layout)") \
    | "  layout \(.key), sha256 \(.value)")
 
 handoff_rails = jq -r --arg level $(1) --arg run $(2) '$(HANDOFF_RAILS_JQ)' $(2)/report.json
-handoff_run = jq -r --arg level $(1) --arg run $(2) '$(HANDOFF_RUN_JQ)' $(2)/report.json
+handoff_run = jq -r --arg level $(1) --arg run $(2) --arg layout $(3) '$(HANDOFF_RUN_JQ)' $(2)/report.json
 
 # Copy what the build holds now, so run it on its own only once the views
 # are current
@@ -83,7 +84,8 @@ handoff-copy: check-virus-loader
 	@{ echo; echo "The power is that of the whole level. The top counts each tile at the power of the tile's own run."; \
 	  echo "The maps are tile_VDD.png, tile_VSS.png, fabric_VDD.png and fabric_VSS.png, and hot_spots.txt lists their worst nodes."; \
 	  echo; \
-	  $(call handoff_run,tile,$(IR_TILE_OUT)); $(call handoff_run,fabric,$(HANDOFF_IR_FABRIC)); } >> $(HANDOFF)/ir/figures.txt
+	  $(call handoff_run,tile,$(IR_TILE_OUT),$(TILE_RESULTS)/6_final.def); \
+	  $(call handoff_run,fabric,$(HANDOFF_IR_FABRIC),$(ECO1_RESULTS)/6_final.def); } >> $(HANDOFF)/ir/figures.txt
 	cat $(HANDOFF)/ir/figures.txt
 
 # Fail on any file that is missing or empty, then write the manifest
