@@ -22,3 +22,6 @@ vt-fabric,fabric,80,whole sign-off PASS (30 checks); routed threshold recovery t
 clean-r12-fabric,fabric,80,release 1.2 from a clean checkout: make signoff and make release PASS,35.2 (sign-off; both clocks),0,see fabric_clk,16.0 (sign-off),none,0,68229 die; SLVT 3.8%,09035ae,signoff-runs.rst
 r13-tile,tile,80,release 1.3: make signoff and make release PASS from an empty build; sweep steps every crossbar code,36.9 (sign-off; both clocks),0,see fabric_clk,5.4 (sign-off),GR one edge within free tracks,0,6390 die; 57.68% routed,ab97cdd,signoff-runs.rst
 r13-fabric,fabric,80,release 1.3: make signoff and make release PASS from an empty build,35.2 (sign-off; both clocks),0,see fabric_clk,16.0 (sign-off),none,0,68229 die; SLVT 3.8%,ab97cdd,signoff-runs.rst
+r14-tile,tile,80,release 1.4: make signoff PASS from an empty build; tile unchanged,36.9 (sign-off; both clocks),0,see fabric_clk,5.4 (sign-off),GR one edge within free tracks,0,6390 die; 57.68% routed,4eb7d60,eco1.rst
+r14-fabric,fabric,80,release 1.4: released top rebuilt from an empty build; make signoff PASS,35.2 (sign-off; both clocks),0,see fabric_clk,16.0 (sign-off),none,0,68229 die; SLVT 3.8%,4eb7d60,eco1.rst
+r14-fabric-eco1,fabric,80,release 1.4: ECO 1 on the released routed top; make signoff PASS; 332 cells added 111 removed 0 resized 671 nets rerouted,30.9 (sign-off; both clocks),0,see fabric_clk,16.6 (sign-off),incremental route clean,0,68229 die; SLVT 4.1%,4eb7d60,eco1.rst

@@ -17,6 +17,24 @@ fabric,setup_slack_ns,0.035211
 fabric,synth_cells,4035
 fabric,timed_endpoints,6688
 fabric,wire_length_um,151350
+fabric-eco1,bench_clamp_cycles_longest,3
+fabric-eco1,bench_clamp_cycles_shortest,3
+fabric-eco1,bench_cycles_per_frame,1
+fabric-eco1,bench_swap_ack_cycles,18.92
+fabric-eco1,bench_virus_start_ns,374.632
+fabric-eco1,cell_area_um2,1310.14
+fabric-eco1,core_area_um2,68229
+fabric-eco1,die_area_um2,68229
+fabric-eco1,excepted_endpoints,760
+fabric-eco1,exceptions,33
+fabric-eco1,hold_slack_ns,0.016629
+fabric-eco1,max_delays_ns,2.24
+fabric-eco1,period_ns,1.16257
+fabric-eco1,power_mw,69.6351
+fabric-eco1,setup_slack_ns,0.030886
+fabric-eco1,synth_cells,4225
+fabric-eco1,timed_endpoints,6802
+fabric-eco1,wire_length_um,153491
 tile,bench_clamp_cycles_longest,3
 tile,bench_clamp_cycles_shortest,3
 tile,bench_cycles_per_frame,1
