@@ -17,8 +17,9 @@ export QT_QPA_PLATFORM := offscreen
 TILE_RTL := rtl/efpga_pkg.sv rtl/efpga_clock_gate.sv rtl/efpga_lut.sv rtl/efpga_crossbar.sv \
   rtl/efpga_cluster.sv rtl/efpga_switch_network.sv rtl/efpga_link_select.sv \
   rtl/efpga_config_plane.sv rtl/efpga_tile.sv
-TILE_SDC := constraints/tile_func.sdc
-TILE := build/tile
+TILE_SDC ?= constraints/tile_func.sdc
+TILE ?= build/tile
+TILE_CONFIG ?= flow/tile/config.mk
 TILE_STAMPS := $(TILE)/stamps
 TILE_RESULTS := $(TILE)/results/asap7/efpga_tile/base
 TILE_REPORTS := $(TILE)/reports/asap7/efpga_tile/base
@@ -39,7 +40,7 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* 
 TILE_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 # The stock flow on the tile
-TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config.mk \
+TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
   $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(TILE_DONT_USE)' FILL_CELLS='$(TILE_FILL_CELLS)'
 
 .PRECIOUS: $(TILE_STAMPS)/views-%
@@ -66,7 +67,7 @@ $(TILE)/synth/efpga_tile.v: $(TILE_STAMPS)/synth
 # Floorplan: outline, scan flops, taps, grid and pins
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
 
-$(TILE_STAMPS)/floorplan: $(TILE)/synth/efpga_tile.v $(TILE_SDC) flow/tile/config.mk flow/tile/floorplan.tcl \
+$(TILE_STAMPS)/floorplan: $(TILE)/synth/efpga_tile.v $(TILE_SDC) $(TILE_CONFIG) flow/tile/floorplan.tcl \
   flow/scan/swap.tcl flow/tile/pdn.tcl flow/tile/pins.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
 
@@ -79,7 +80,7 @@ $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc &: $(TILE_STAMPS
 # Global placement, where the chains are stitched: the stopping point in CI
 place-tile: $(TILE_RESULTS)/3_3_place_gp.odb
 
-$(TILE_STAMPS)/place: $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc flow/tile/config.mk \
+$(TILE_STAMPS)/place: $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_CONFIG) \
   flow/tile/guides.tcl flow/scan/stitch.tcl flow/scan/enable_tree.tcl flow/tile/report.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
 
@@ -90,7 +91,7 @@ $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_STAMPS)/place
 # Repair and detailed placement
 detail-place-tile: $(TILE_RESULTS)/3_place.odb
 
-$(TILE_STAMPS)/detail-place: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_RESULTS)/2_floorplan.sdc flow/tile/config.mk \
+$(TILE_STAMPS)/detail-place: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_CONFIG) \
   flow/tile/report.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
 
@@ -101,7 +102,7 @@ $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_RESULTS)/3_place.
 # Clock tree, with setup and hold repair behind it
 cts-tile: $(TILE_RESULTS)/4_cts.odb
 
-$(TILE_STAMPS)/cts: $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC) flow/tile/config.mk \
+$(TILE_STAMPS)/cts: $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC) $(TILE_CONFIG) \
   flow/tile/clock_wires.tcl flow/tile/cts.tcl flow/scan/reorder.tcl scripts/clock_report.tcl flow/tile/timing.tcl \
   flow/tile/parasitics.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
@@ -117,7 +118,7 @@ $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc &: $(TILE_STAMPS)/cts
 # router's last GRT-9010 message tells.
 global-route-tile: $(TILE_RESULTS)/5_1_grt.odb
 
-$(TILE_STAMPS)/global-route: $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc flow/tile/config.mk \
+$(TILE_STAMPS)/global-route: $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc $(TILE_CONFIG) \
   flow/tile/route.tcl flow/tile/timing.tcl flow/tile/parasitics.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE))
 
@@ -132,7 +133,7 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/global-route
 # Detailed route and fill
 route-tile: $(TILE_RESULTS)/5_route.odb
 
-$(TILE_STAMPS)/route: $(TILE_RESULTS)/5_1_grt.odb flow/tile/config.mk flow/tile/timing.tcl \
+$(TILE_STAMPS)/route: $(TILE_RESULTS)/5_1_grt.odb $(TILE_CONFIG) flow/tile/timing.tcl \
   flow/tile/parasitics.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE) $(TILE_FILL_CELLS))
 
@@ -146,7 +147,7 @@ $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc &: $(TILE_STAMPS)/route
 # Timing ECO on the routed tile, written as the flow's fill stage
 eco-tile: $(TILE_RESULTS)/6_1_fill.odb
 
-$(TILE_STAMPS)/eco: $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc flow/tile/config.mk flow/tile/eco.tcl \
+$(TILE_STAMPS)/eco: $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc $(TILE_CONFIG) flow/tile/eco.tcl \
   flow/tile/parasitics.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS) $(TILE_DONT_USE) $(TILE_FILL_CELLS))
 
@@ -158,7 +159,7 @@ $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_1_fill.sdc &: $(TILE_STAMPS)/eco
 final-tile: $(TILE_RESULTS)/6_final.gds
 
 $(TILE_STAMPS)/final: $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_1_fill.sdc $(TILE_RESULTS)/5_route.sdc \
-  flow/tile/config.mk flow/tile/gds_pins.py flow/tile/timing.tcl flow/tile/parasitics.tcl scripts/clock_report.tcl FORCE
+  $(TILE_CONFIG) flow/tile/gds_pins.py flow/tile/timing.tcl flow/tile/parasitics.tcl scripts/clock_report.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(ORFS_TOOL_VARS))
 
 $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
@@ -276,6 +277,10 @@ include flow/fabric/fabric.mk
 
 # Hand-off views of both levels
 include flow/handoff.mk
+
+# Speed grade 983.04 MHz
+include flow/grade.mk
+include flow/fabric/grade.mk
 
 # ECO 1 on the released top
 include eco/eco1.mk
