@@ -20,6 +20,8 @@ TILE_RTL := rtl/efpga_pkg.sv rtl/efpga_clock_gate.sv rtl/efpga_lut.sv rtl/efpga_
 TILE_SDC ?= constraints/tile_func.sdc
 TILE ?= build/tile
 TILE_CONFIG ?= flow/tile/config.mk
+TILE_SIGNOFF ?= signoff/tile.toml
+TILE_SYNTH_SDC ?= $(TILE_SDC)
 TILE_STAMPS := $(TILE)/stamps
 TILE_RESULTS := $(TILE)/results/asap7/efpga_tile/base
 TILE_REPORTS := $(TILE)/reports/asap7/efpga_tile/base
@@ -47,7 +49,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 
 .PHONY: all tile synth-tile floorplan-tile place-tile detail-place-tile cts-tile global-route-tile route-tile \
   eco-tile final-tile views-tile equiv-tile check-floorplan-tile test-check-floorplan picture-tile \
-  picture-routed-tile routed-tile early-signoff-tile clean-tile check-barred-tile test-check-barred handoff FORCE
+  picture-routed-tile routed-tile early-signoff-tile path-classes-tile clean-tile check-barred-tile test-check-barred handoff FORCE
 all: tile
 tile: detail-place-tile check-floorplan-tile picture-tile
 routed-tile: final-tile check-barred-tile views-tile picture-routed-tile
@@ -55,13 +57,13 @@ routed-tile: final-tile check-barred-tile views-tile picture-routed-tile
 # Synthesis
 synth-tile: $(TILE)/synth/efpga_tile.v
 
-$(TILE_STAMPS)/synth: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl FORCE
+$(TILE_STAMPS)/synth: $(TILE_RTL) $(TILE_SYNTH_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(SYNTH_VERSION) $(SYNTH_CMD) $(SYNTH_THREADS))
 
 $(TILE)/synth/efpga_tile.v: $(TILE_STAMPS)/synth
 	rm -rf $(TILE)/synth
 	mkdir -p $(TILE)/synth $(TILE)/logs
-	$(SYNTH_CMD) efpga_tile $(TILE)/synth $(TILE_SDC) $(SYNTH_THREADS) $(TILE_RTL) 2>&1 | tee $(TILE)/logs/synth.log
+	$(SYNTH_CMD) efpga_tile $(TILE)/synth $(TILE_SYNTH_SDC) $(SYNTH_THREADS) $(TILE_RTL) 2>&1 | tee $(TILE)/logs/synth.log
 	scripts/report_cells.sh $@ | tee $(TILE)/synth/summary.txt
 
 # Floorplan: outline, scan flops, taps, grid and pins
@@ -265,9 +267,13 @@ $(TILE)/equiv/$(TILE_STAGE)/report.json: $(TILE_STAMPS)/equiv-$(TILE_STAGE)
 	  -e "s|@HINTS@|$$(realpath $(TILE)/synth/stages)|" tools/equiv_tile.yaml > $(@D)/job.yaml
 	cd $$(realpath $(@D)) && $(EQUIV_CMD) job.yaml
 
+# Worst setup and hold of each class of path, for the run records
+path-classes-tile: $(TILE_RESULTS)/$(TILE_STAGE).odb
+	$(TILE_FLOW) run RUN_SCRIPT=flow/tile/path_classes.tcl CLASS_STAGE=$(TILE_STAGE) RUN_LOG_NAME_STEM=path_classes
+
 # Early sign-off of the placed tile's constraints and taps
 early-signoff-tile: $(TILE_RESULTS)/$(TILE_STAGE).odb
-	signoff run signoff/tile.toml --early $(TILE_RESULTS)/$(TILE_STAGE).def
+	signoff run $(TILE_SIGNOFF) --early $(TILE_RESULTS)/$(TILE_STAGE).def
 
 clean-tile:
 	rm -rf $(TILE)
@@ -290,3 +296,4 @@ include scripts/ci.mk
 include model/model.mk
 include scripts/signoff_checks.mk
 include scripts/signoff.mk
+include scripts/correlation.mk

@@ -7,7 +7,7 @@ CHECK_STAGE ?= 3_3_place_gp
 # Fail on unconstrained endpoints, unmatched constraints, illegal macros or floating supplies
 check-placed-tile: $(TILE_RESULTS)/$(CHECK_STAGE).odb
 	$(TILE_FLOW) run RUN_SCRIPT=scripts/check_placed.tcl CHECK_STAGE=$(CHECK_STAGE) \
-	  CHECK_SDC=constraints/tile_func.sdc RUN_LOG_NAME_STEM=check_placed
+	  CHECK_SDC=$(TILE_SDC) RUN_LOG_NAME_STEM=check_placed
 
 # The same check must fail on constraints that name a register the design lacks
 test-check-placed-tile: $(TILE_RESULTS)/$(CHECK_STAGE).odb
