@@ -8,7 +8,7 @@ ECO1_DIR := $(ECO1_ROOT)/flow/eco1
 ECO1_LOGS := $(FABRIC_BUILD)/orfs/logs/asap7/fabric/eco1
 ECO1_PATCH := $(ECO1_BUILD)/patch
 
-.PHONY: eco1-synth eco1-patch eco1-layout eco1-final eco1-images eco1 eco1-views test-eco1-patch
+.PHONY: eco1-synth eco1-patch eco1-layout eco1-final eco1-images eco1 eco1-views test-eco1-patch test-eco1-repair
 
 # Synthesis of the patched sources, in the order that the design lists
 # them, with the release's script, constraints and tile view
@@ -125,6 +125,22 @@ $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fi
 	$(call eco1_step,repair,6_eco1_4_repair)
 
 eco1-layout: $(ECO1_RESULTS)/6_1_fill.odb
+
+# The repair must fail when a cell of the release changes. The test runs the
+# repair step on a copy of the routed database in its own work folder, with
+# one held buffer resized as hold repair returns. It reads the route step's
+# results as they stand and builds nothing, so that it never starts a layout
+# stage of the release.
+ECO1_REPAIR_TEST := $(ECO1_BUILD)/test/repair
+ECO1_REPAIR_TEST_RESULTS := $(ECO1_REPAIR_TEST)/results/asap7/fabric/eco1
+
+test-eco1-repair:
+	rm -rf $(ECO1_REPAIR_TEST)
+	mkdir -p $(ECO1_REPAIR_TEST_RESULTS)
+	cp $(addprefix $(ECO1_RESULTS)/6_eco1_3_route.,odb sdc tcl) $(ECO1_REPAIR_TEST_RESULTS)/
+	$(ECO1_ROOT)/scripts/expect_failure.sh 'the repair changed 1 cells of the released top' \
+	  $(ECO1_FLOW) WORK_HOME=$(ECO1_REPAIR_TEST) run RUN_SCRIPT=$(ECO1_ROOT)/tests/cases/eco1_repair_resized.tcl \
+	  RUN_LOG_NAME_STEM=6_eco1_4_repair
 
 # Final database, netlist, DEF, SPEF and GDS with the tiles merged, by the
 # stock flow. Its final constraints are copied from the route stage, which
