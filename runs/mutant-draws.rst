@@ -57,9 +57,48 @@ Survivor   Design checked                  Mutant          Negative control
 The negative controls are mutants of the same modules that the ports do
 see (``select_q`` never set, ``READ_ID`` completing without ``loaded_q``,
 and the ``CRC_ERRORS`` gate's enable stuck at 0), checked with the same
-settings. The checker's job files and logs are in
-``build/mutants_work/proofs`` and are not committed, since they hold the
-checker's own keys.
+settings.
+
+You rebuild all three proofs and their controls with ``make
+mutant-proofs``. It copies the needed files from the sources that ``make
+eco1-sources`` writes to ``build/eco1/src/rtl``, applies each mutation and
+each negative control to a copy of its own, synthesizes both copies, writes
+the reference of the unmutated copy and runs each check in
+``build/mutant_proofs``. The target fails unless every mutant is proved
+equivalent and every control is found different, and it reads both the
+checker's exit code and its verdict for that.
+
+=================================================  ===========================================
+File                                               Contents
+=================================================  ===========================================
+``tests/cases/mutant_proof_NAME.patch``            the mutation of survivor NAME (m90, m103
+                                                   or m100)
+``tests/cases/mutant_proof_NAME_visible.patch``    its negative control
+``tests/cases/mutant_proof_id_port.sv``            register port and identifier copies
+``tools/mutant_proofs/NAME.yaml``                  the checker's job
+``tools/mutant_proofs/prove.sh``                   one proof and its control
+``tools/mutant_proofs.mk``                         the targets
+=================================================  ===========================================
+
+The first run of the target took 39 s, about 30 s of it in ``make
+eco1-sources``, because the new files in ``tests/cases`` are among its
+inputs. A second run took 9 s and printed, among its progress lines::
+
+    mutant-proofs: m90: pass
+    mutant-proofs: m103: pass
+    mutant-proofs: m100: pass
+    mutant-proofs: PASS  3 mutants proved equivalent, 3 negative controls different, in 9 s
+
+Its netlists and references are byte for byte those of the first runs in
+``build/mutants_work/proofs``. Its jobs add a thread count of 4 and a time
+limit of 600 s, which the first runs left at the checker's defaults.
+
+``make test-mutant-proofs`` runs survivor 103's proof with the visible
+mutation in place of its own, and its control with the equivalent one.
+Both must fail, and did::
+
+    expect_failure: PASS, the check failed with: FAIL  m103: the mutant is not proved equivalent (not equivalent, exit 1)
+    expect_failure: PASS, the check failed with: FAIL  m103: the negative control is not found different (equivalent, exit 0)
 
 Survivor 9 remains. Its slot gate loads slot 2 of region 5's live plane at
 the falling edge before F3. That slot holds only truth tables and initial
