@@ -6,7 +6,7 @@ include $(FABRIC_ROOT)/flow/stamp.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 FABRIC_BUILD ?= $(FABRIC_ROOT)/build/fabric
-FABRIC_CONFIG := $(FABRIC_ROOT)/flow/fabric/config.mk
+FABRIC_CONFIG ?= $(FABRIC_ROOT)/flow/fabric/config.mk
 FABRIC_RESULTS := $(FABRIC_BUILD)/orfs/results/asap7/fabric/base
 FABRIC_REPORTS := $(FABRIC_BUILD)/orfs/reports/asap7/fabric/base
 FABRIC_STAMPS := $(FABRIC_BUILD)/stamps
@@ -27,7 +27,7 @@ FABRIC_TILE_DB ?= $(firstword $(wildcard $(addprefix $(FABRIC_TILE_RESULTS)/,3_p
 FABRIC_TILE_SDC ?= $(FABRIC_ROOT)/constraints/tile_func.sdc
 FABRIC_TILE_GDS ?= $(FABRIC_TILE_RESULTS)/6_final.gds
 FABRIC_SDC ?= $(FABRIC_ROOT)/constraints/fabric_func.sdc
-FABRIC_SHIFT_SDC := $(FABRIC_ROOT)/constraints/fabric_shift.sdc
+FABRIC_SHIFT_SDC ?= $(FABRIC_ROOT)/constraints/fabric_shift.sdc
 
 # Cells that layout may not use: the platform's list less the scan flops,
 # with the flops and latches that have no scan twin
@@ -73,7 +73,7 @@ endif
 fabric-tile-views: $(FABRIC_VIEW_FILES)
 
 # Synthesize with the tile as a black box; the package comes first
-FABRIC_RTL = $(FABRIC_ROOT)/rtl/efpga_pkg.sv $(filter-out %/efpga_pkg.sv,$(sort $(wildcard $(FABRIC_ROOT)/rtl/*.sv)))
+FABRIC_RTL ?= $(FABRIC_ROOT)/rtl/efpga_pkg.sv $(filter-out %/efpga_pkg.sv,$(sort $(wildcard $(FABRIC_ROOT)/rtl/*.sv)))
 
 $(FABRIC_STAMPS)/synth: $(FABRIC_RTL) $(FABRIC_SDC) $(FABRIC_TILE_VIEWS)/efpga_tile_slow.lib \
   $(FABRIC_ROOT)/tools/fabric_synth.tcl FORCE

@@ -22,12 +22,17 @@ add_pdn_stripe -grid fabric -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -o
 # by both supplies, and one pair straddles each tile's centre line 0.5 um to
 # either side. The top's analysis draws a tile's current at the middle of each
 # of its M6 pin straps, and the M6 from there to the nearest M7 strap of the
-# supply took a third of the top's drop at a 5.4 um pitch.
-set column_pitch [expr { [lindex $fabric_geometry(column_x) 1] - [lindex $fabric_geometry(column_x) 0] }]
-if { $column_pitch % 24 != 0 } {
-  error "The tile column pitch of [fabric_um $column_pitch] um is no multiple of 24 database units."
+# supply took a third of the top's drop at a 5.4 um pitch. A speed grade may
+# set FABRIC_M7_DIVISION to lay the pairs closer.
+set m7_division 24
+if { [info exists ::env(FABRIC_M7_DIVISION)] } {
+  set m7_division $::env(FABRIC_M7_DIVISION)
 }
-set m7_pitch [expr { $column_pitch / 24 }]
+set column_pitch [expr { [lindex $fabric_geometry(column_x) 1] - [lindex $fabric_geometry(column_x) 0] }]
+if { $column_pitch % $m7_division != 0 } {
+  error "The tile column pitch of [fabric_um $column_pitch] um is no multiple of $m7_division database units."
+}
+set m7_pitch [expr { $column_pitch / $m7_division }]
 set m7_vdd [expr { ([lindex $fabric_geometry(column_x) 0] + $fabric_geometry(tile_w) / 2 - [fabric_dbu 0.5]) % $m7_pitch }]
 add_pdn_stripe -grid fabric -layer M7 -width 0.544 -spacing 0.456 -pitch [fabric_um $m7_pitch] -offset [fabric_um $m7_vdd]
 
