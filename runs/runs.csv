@@ -25,3 +25,6 @@ r13-fabric,fabric,80,release 1.3: make signoff and make release PASS from an emp
 r14-tile,tile,80,release 1.4: make signoff PASS from an empty build; tile unchanged,36.9 (sign-off; both clocks),0,see fabric_clk,5.4 (sign-off),GR one edge within free tracks,0,6390 die; 57.68% routed,4eb7d60,eco1.rst
 r14-fabric,fabric,80,release 1.4: released top rebuilt from an empty build; make signoff PASS,35.2 (sign-off; both clocks),0,see fabric_clk,16.0 (sign-off),none,0,68229 die; SLVT 3.8%,4eb7d60,eco1.rst
 r14-fabric-eco1,fabric,80,release 1.4: ECO 1 on the released routed top; make signoff PASS; 332 cells added 111 removed 0 resized 671 nets rerouted,30.9 (sign-off; both clocks),0,see fabric_clk,16.6 (sign-off),incremental route clean,0,68229 die; SLVT 4.1%,4eb7d60,eco1.rst
+fabric983-trial1,fabric,80,983.04 MHz grade: routed with GDS over the release's tile views; release settings,-81.7,-1273.9,124.4,15.9 (FF),not read,0,68229 die; SLVT 27.6%,2184ffa (working tree),fabric-983.rst
+fabric983-trial2,fabric,80,983.04 MHz grade: routed with GDS over tile-983's Liberty views and the release's LEF; release settings; sign-off timing +30.8 setup +15.2 hold,37.0,0,35.4,17.3 (FF),GR 2 tracks on 2 edges,0,68229 die; SLVT 3.4%,2184ffa (working tree),fabric-983.rst
+fabric983-grid54,fabric,80,983.04 MHz grade: M7 pairs at a 54th of the column pitch; slot pins; repair margin 25 ps; sign-off timing PASS +36.1 setup +15.6 hold,35.0 (flow; sign-off 36.1),0,35.0,16.5 (FF; sign-off 15.6),GR 1 track on 1 edge,0,68229 die; SLVT 3.7%,2184ffa (working tree),fabric-983.rst

@@ -1,0 +1,24 @@
+# Fabric top level at 983.04 MHz
+
+# The grade's top takes the release's settings and changes only what the
+# lines below give. Its build folder, tile views and functional constraints
+# come from make's command line, as for the release.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Constraints
+export SHIFT_SDC_FILE = $(FABRIC_ROOT)/constraints/fabric_983_shift.sdc
+
+# Pins where the top of release 1.4 has them, ahead of the pin placer,
+# which leaves placed pins where they are (flow/fabric/grade.mk)
+export PRE_IO_PLACEMENT_TCL = $(FABRIC_BUILD)/slot_pins.tcl
+
+# Power grid: M7 pairs at a 54th of the tile column pitch (2.056 um at
+# W = 80). At 9.44 mW a tile this took the worst tile's clock node from
+# 7.25 to 6.45 mV, under the top's 6.65 mV (runs/fabric-983.rst).
+export FABRIC_M7_DIVISION = 54
+
+# Repair to 25 ps of setup, where the release asks 5. At the release's
+# margin the grade routed at +28.7 ps, under the 35 ps that the threshold
+# recovery keeps, so no SLVT cell went back to LVT and 24.6% of the cells
+# stayed SLVT. At 25 ps it routes at +46.1 ps and ends at 3.7%.
+export SETUP_SLACK_MARGIN = 25
