@@ -297,3 +297,4 @@ include model/model.mk
 include scripts/signoff_checks.mk
 include scripts/signoff.mk
 include scripts/correlation.mk
+include tools/mutant_proofs.mk

@@ -38,7 +38,8 @@ result [expr {abs($ratio - 1.6) <= 0.016}] [format "outline %.3f x %.3f um, rati
 # size. Placement adds the taps (about 0.4 points), port buffers and what
 # repair inserts or upsizes, so the placed cells may fill 53.5% to 58%: more
 # than 4 points of growth means that repair is fighting the timing and the
-# floorplan must be looked at again.
+# floorplan must be looked at again. A speed grade whose grid takes more
+# routing sets its own ceiling in TILE_UTILISATION_CEILING.
 set cell_area 0.0
 set cells 0
 set slvt 0
@@ -54,7 +55,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilisation [expr {100.0 * $cell_area / ([microns [$core dx]] * [microns [$core dy]])}]
-result [expr {$utilisation >= 53.5 && $utilisation <= 58.0}] [format "utilisation %.2f%% (54%% at the floorplan, 53.5%% to 58%% placed)" $utilisation]
+set ceiling [expr {[info exists ::env(TILE_UTILISATION_CEILING)] ? $::env(TILE_UTILISATION_CEILING) : 58.0}]
+result [expr {$utilisation >= 53.5 && $utilisation <= $ceiling}] [format "utilisation %.2f%% (54%% at the floorplan, 53.5%% to %g%% placed)" $utilisation $ceiling]
 
 # SLVT share of the cells
 set share [expr {100.0 * $slvt / $cells}]

@@ -65,7 +65,7 @@ from = ["u_shadow_plane.*"]
 reason = "the shadow plane is written only outside the swap window, from before the request rises until after the acknowledge, so the live plane and clamp values load it while it is static"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.01725"
 from_ns = "virus_start_ns"
 
 # The grade's fabric clock, 983.04 MHz, eight times the 122.88 MS/s sample rate

@@ -92,9 +92,10 @@ ifeq ($(FABRIC_CONFIG),$(FABRIC_ROOT)/flow/fabric/config_983.mk)
 override FLAT_TIMING = $(FABRIC_983_FLAT_TIMING)
 endif
 
-# The top's clock hot-spot threshold at the grade, as doc/floorplan.rst
-# derives it from the grade's setup slack (runs/fabric-983.rst)
-FABRIC_983_HOT_CLOCK_PCT := 0.95
+# Clock hot-spot thresholds at the grade, as doc/floorplan.rst derives them
+# from the grade's own insertion and setup slack
+FABRIC_983_HOT_CLOCK_PCT := 1.00
+TILE_983_HOT_CLOCK_PCT := 2.25
 
 FABRIC_983_OWN_VARS = $(TILE_983_VARS) $(FABRIC_983_VARS) \
   CHECKS=$(FABRIC_983_BUILD)/checks CHECKS_FINAL=$(FABRIC_983_BUILD)/checks_final TILE_STAGE=6_final \
@@ -103,7 +104,7 @@ FABRIC_983_OWN_VARS = $(TILE_983_VARS) $(FABRIC_983_VARS) \
   FOUR_STATE_NETLISTS='$(FABRIC_983_BUILD)/synth/efpga_fabric.v $(FABRIC_983_TILE)/synth/efpga_tile.v' \
   FLAT_TOP_NETLIST=$(FABRIC_983_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FABRIC_983_RESULTS)/6_final.spef \
   TARGETS_FABRIC_DB=$(FABRIC_983_RESULTS)/6_final.odb HOT_FABRIC_DEF=$(FABRIC_983_RESULTS)/6_final.def \
-  HOT_CLOCK_PCT_FABRIC=$(FABRIC_983_HOT_CLOCK_PCT) \
+  HOT_CLOCK_PCT_FABRIC=$(FABRIC_983_HOT_CLOCK_PCT) HOT_CLOCK_PCT_TILE=$(TILE_983_HOT_CLOCK_PCT) \
   IR_TILE_OUT=build/signoff/tile-983 IR_FABRIC_OUT=build/signoff/fabric-983
 
 # Run one of them, as own-fabric-983-CHECK

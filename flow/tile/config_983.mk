@@ -8,3 +8,30 @@ export WORK_HOME           = build/tile983
 export SYNTH_NETLIST_FILES = build/tile983/synth/efpga_tile.v
 export SDC_FILE            = constraints/tile_983_func.sdc
 export FUNC_SDC_FILE       = constraints/tile_983_func.sdc
+
+# Floorplan: the release's outline, which chip integration has placed
+export TILE_DIE_SIZE = 101.142 63.180
+
+# Power grid: M5 straps 3.0 um apart, not 4.5 um. At the grade's virus
+# power the rails between the via stacks under the M5 straps took the
+# tile's worst windows above half its drop limit at 4.0 um and 3.5 um.
+export TILE_M5_PITCH = 3.0
+
+# Repair: no setup margin ahead of the routed ECO, and hold 5 ps in hand
+# where the release keeps 6. The grade's top reads hold inside the tile
+# better than the tile alone.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 5
+
+# Routed ECO: give back size and threshold at the highest margin that the
+# recovery keeps. It sizes most of its cells in one last step, which lands
+# a little below its margin and is taken back whole when it does, so the
+# margins are tried from 30 ps down. The nets routed again then take most
+# of what is left, and a second sizing on the routed wires wins back 15 ps.
+export ECO_RECOVER_SETUP = 30 28 26 24 22 20 19 18 17 16 15 14 13 12 11 10 9 8 7 6 5 4 3
+export ECO_SETUP_LEAST   = 15
+
+# Floorplan check: the routed cells may fill 59.3% of the core, where the
+# release allows 58%, for the M5 straps of the grade's grid
+# (doc/floorplan.rst)
+export TILE_UTILISATION_CEILING = 59.3

@@ -45,6 +45,14 @@ set core_width [expr {round(($aspect * $height - 2.0 * $margin) / $site_width) *
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 
+# Keep a frozen outline where one is given, as the speed grades share the
+# release's slot and the synthesised area of a grade differs from it
+if {[info exists ::env(TILE_DIE_SIZE)]} {
+  lassign $::env(TILE_DIE_SIZE) die_width die_height
+  set core_width [expr {$die_width - 2.0 * $margin}]
+  set core_height [expr {$die_height - 2.0 * $margin}]
+}
+
 # Hand the outline to the floorplan step
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

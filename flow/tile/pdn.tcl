@@ -17,7 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 0.072 -pitch 4.5 -offset 0.3
+set m5_pitch [expr {[info exists ::env(TILE_M5_PITCH)] ? $::env(TILE_M5_PITCH) : 4.5}]
+set m5_width [expr {[info exists ::env(TILE_M5_WIDTH)] ? $::env(TILE_M5_WIDTH) : 0.216}]
+add_pdn_stripe -grid tile -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Vias down the stack
