@@ -1,6 +1,7 @@
-# Sign-off of both levels, from the sources to the verdicts
+# Sign-off of both levels and both grades, from the sources to the verdicts
 
-.PHONY: signoff signoff-tile signoff-fabric signoff-own signoff-eco1 signoff-own-eco1 release
+.PHONY: signoff signoff-tile signoff-fabric signoff-own signoff-eco1 signoff-own-eco1 test-eco1 \
+  signoff-tile-983 signoff-fabric-983 signoff-own-983 release
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
@@ -8,12 +9,15 @@ SIGNOFF_LOG := build/signoff_all
 
 # Lay out the tile and sign it off, then the top on the tile's views, then
 # run the project's own checks on the same layouts. ECO 1 then patches the
-# released top, and the ECO's top gets its own sign-off and own checks.
+# released top, and the ECO's top gets its own sign-off and own checks, with
+# the failure tests of the ECO's patch and repair. The 983.04 MHz grade is
+# then laid out from synthesis, tile and top, and signed off the same way.
 # Every step runs, and the target fails at the end if any of them failed.
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
 	@status=0; \
-	for step in signoff-tile signoff-fabric signoff-own signoff-eco1 signoff-own-eco1; do \
+	for step in signoff-tile signoff-fabric signoff-own signoff-eco1 signoff-own-eco1 test-eco1 \
+	    signoff-tile-983 signoff-fabric-983 signoff-own-983; do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG)/$$step.log 2>&1; then \
 	    echo "signoff: pass  $$step"; \
@@ -74,8 +78,40 @@ signoff-own-eco1:
 	done; \
 	exit $$status
 
-# The release bars of every level, on the layouts that make signoff built
+# The patch and the repair of ECO 1 must each fail on a bad input
+test-eco1:
+	$(MAKE) --no-print-directory test-eco1-patch
+	$(MAKE) --no-print-directory test-eco1-repair
+
+# The 983.04 MHz grade. The top is laid out in a make of its own, which
+# finds the views that the grade's tile wrote.
+OWN_983_CHECKS := scan-shift-tile scan-shift-fabric four-state flat-timing check-targets ir-maps ir-budget hot-spots
+
+signoff-tile-983:
+	$(MAKE) --no-print-directory routed-tile-983 check-barred-tile-983
+	signoff run signoff/tile_983.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+
+signoff-fabric-983:
+	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory fabric-983 fabric-983-views check-barred-fabric-983
+	signoff run signoff/fabric_983.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+
+signoff-own-983:
+	@status=0; \
+	for check in $(OWN_983_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(FABRIC_983_OWN_VARS) > $(SIGNOFF_LOG)/$$check-983.log 2>&1; then \
+	    echo "own: pass  $$check at 983.04 MHz"; \
+	  else \
+	    echo "own: FAIL  $$check at 983.04 MHz, see $(SIGNOFF_LOG)/$$check-983.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The release bars of every level and grade, on the layouts that make
+# signoff built
 release:
 	signoff run signoff/tile.toml --release -j $(SIGNOFF_JOBS)
 	signoff run signoff/fabric.toml --release -j $(SIGNOFF_JOBS)
 	signoff run signoff/fabric_eco1.toml --release -j $(SIGNOFF_JOBS)
+	signoff run signoff/tile_983.toml --release -j $(SIGNOFF_JOBS)
+	signoff run signoff/fabric_983.toml --release -j $(SIGNOFF_JOBS)
