@@ -328,6 +328,116 @@ reviewed in the same way before the patch was written. The ECO's bench is
        and checked at ``user_out`` and by their identifiers). Result:
        passes in the sign-off ``bench`` check of ``fabric-eco1``.
 
+Speed grade review
+------------------
+
+The speed grade at 983.04 MHz (see :doc:`plan`) was reviewed in the same
+way before its runs. Its covers have not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover and result
+   * - G1
+     - Release 1.4's worst tile node, 1.904 mV (0.272%), scaled by
+       983.04/860.16 is 2.18 mV, above the tile's grid threshold of half
+       its limit (2.10 mV). The top's worst tile pin node, 6.12 mV of VDD
+       drop and VSS rise, becomes 6.99 mV, above the top's clock threshold
+       of 0.95% (6.65 mV). The hot-spot check fails once more than about
+       72% (tile) or 61% (top) of the power follows the clock. The clock
+       threshold's setup term also drops below its hold term once the
+       setup slack is under about 21 ps (tile) or 19 ps (top).
+     - serious
+     - The plan's budgets give the hot-spot rule at the grade, with the
+       setup term derived again from the grade's slack
+       (:doc:`floorplan`). Both grids change for the grade.
+     - The hot-spot check and the IR maps of ``tile-983`` and
+       ``fabric-983`` at the grade's virus power. Result: open.
+   * - G2
+     - Release 1.4 fills 57.68% of the tile's core against the floorplan
+       check's 58% ceiling, which leaves about 19 um2. At release 1.1's
+       own exchange rate (21 um2 of recovery for 14.4 ps), 108 ps of gain
+       by sizing would cost about 160 um2, near 60.3%.
+     - serious
+     - The plan gives the tile's area budget, at most 58% and shared with
+       the grid change, and orders the means by area cost: SLVT swaps,
+       placement and the clock tree first, then sizing and buffers. A need
+       beyond the budget is a floorplan change, derived and reviewed
+       before its runs.
+     - The floorplan check of ``tile-983`` in CI and in the whole
+       sign-off, and the grade's run records. Result: open.
+   * - G3
+     - The link budget compared the 742.37 ps driving side with the
+       pre-layout estimate of 820 ps (a 78 ps gap), and the text asked
+       every path for 145 ps. Release 1.4's worst tile path keeps
+       +36.9 ps in sign-off, so it must gain about 108 ps, and the worst
+       link output (+64.0 ps) about 81 ps.
+     - minor
+     - Each path's gap is taken from its release 1.4 sign-off slack, and
+       the three-attempt rule judges a miss against that.
+     - The correlation record (``runs/timing-correlation.rst``) and the
+       first trial at the grade (``runs/tile-983.rst``), which list the
+       worst paths with their release 1.4 and grade slacks. Result: open.
+   * - G4
+     - The tile's M5 straps at 3.0 um (from 4.5) clear its hot windows but
+       fill 58.35% to 58.83% of the core, so the grade's floorplan check
+       was to allow 59%. That figure sat 0.17 points over the worst run,
+       as the measured cost (0.78 points) added to the old ceiling gives
+       58.8%, and the spread between runs is 0.38 to 0.48 points, not the
+       0.3 stated. The text also kept "four points of growth", which 59%
+       makes five.
+     - serious
+     - The ceiling is derived from the release's 58%, the measured cost
+       and the larger spread: 59.3%, 5.3 points of growth, stated as the
+       grade's own rule with its reason (:doc:`floorplan`).
+     - The floorplan check of ``tile-983``. Result: open.
+   * - G5
+     - The extra fill with the denser straps has no shown cause: the
+       narrower 3.0 um straps block less of M5 than the 4.0 um ones and
+       still filled 58.06% and 57.96%, and M5 stays at 47% of its
+       capacity.
+     - serious
+     - None: the documents state that the cause is not shown. Repair
+       buffer counts and wire length per grid on one netlist and seed
+       were not compared.
+     - Listed as a weak point of the grade.
+   * - G6
+     - At the top, the grid of ``runs/fabric-983.rst`` keeps each tile's
+       clock node under 6.65 mV only up to about 9.7 mW a tile. A tile
+       with the 3.0 um straps that drew 10.24 mW gives 6.99 mV.
+     - serious
+     - The clock threshold is derived again from the grade's own, shorter
+       insertion (1.00%, 7.0 mV at the top), which gives a budget of about
+       10.2 mW a tile, and the tile's own sign-off run gives its power.
+     - The hot-spot check of ``fabric-983`` on the grade's tile. Result:
+       open.
+   * - G7
+     - Area recovery of unused setup was not tried at the 3.0 um grid
+       before the ceiling was raised: going from +35 to +21 ps would give
+       back about 20 um2 at release 1.1's rate.
+     - minor
+     - The routed ECO keeps the highest recovery that the repair keeps,
+       then sizes up to 15 ps on the routed wires (``runs/tile-983.rst``).
+     - The grade's run record. Result: open.
+
+Rows G4 to G7 come from a review of the tile's floorplan change, held
+after the grid study and before the grade's sign-off runs.
+
+The review also recomputed the link, user I/O, strobe and crossing
+budgets, the swap handshake at the faster clock (23.14 ns in the worst
+case against 24 cycles of 1.01725 ns, and at most 21.6 cycles for the
+22.0 ns that the bench measured on release 1.4), the clamp window and the
+frame rate, which the RTL fixes, the SLVT cap and the summed drop (about
+1.08% at 1.25 times the grade's virus power, against 3%), and found them
+sound. A configuration that includes the same locked limits can hold the
+grade, because the locked period and max-delay figures are upper bounds
+and the locked uncertainty is a floor.
+
 Mutant survivors
 ----------------
 
@@ -361,22 +471,47 @@ try such a proof on a design of this size.
 
 The draws of the ECO's bench were also repeated with sign-off's seeds 2 and
 3. Every mutant that fell in the ECO's logic was caught. Five mutants
-survive there, and each also survives the released bench on the released
-design at the same seed, so none comes from ECO 1. None has a test of its
-own yet.
+survived there, and each also survives the released bench on the released
+design at the same seed, so none comes from ECO 1. One now has a test, three
+are proved equivalent, and one remains (``runs/mutant-draws.rst``).
 
-===============================================  ==========================================
-Survivor (seed)                                  Reason it is not seen
-===============================================  ==========================================
-a tile clock gate's clock inverted (2)           not known
-shadow plane bit 113 stuck at 1 (2)              not known
-the read-data clock gate's enable on             not known; a random register stress of
-``select_q`` stuck at 0 (2)                      3,000 accesses with frames and resets
-                                                 did not show it
-``loaded_q`` reset to 1 (2)                      as above
-a counter clock gate's enable stuck at 1 (3)     it adds clock pulses to a counter whose
-                                                 value does not change on them
-===============================================  ==========================================
+====================================  =========================================  ====================
+Survivor (seed, number)               Test or proof                              Result
+====================================  =========================================  ====================
+shadow plane bit 113 of column 1 in   ``first_drop`` swaps in a region 7 design  caught
+``u_tile_7`` stuck at 1 (2, 27)       whose final window shows entry 11 of the
+                                      truth table of LUT 14, set to 0; the
+                                      model draws the design until setting
+                                      that entry changes the records
+``select_q`` not cleared when an      the register port with the eight           proved equivalent
+access completes (2, 90)              identifier copies, against the unmutated
+                                      one
+``loaded_q`` reset to 1 (2, 103)      the register port against the unmutated    proved equivalent
+                                      one
+``CRC_ERRORS`` clock gate's enable    the frame decode against the unmutated     proved equivalent
+stuck at 1 (3, 100)                   one
+clock of the live plane's slot 2      none                                       survives
+gate inverted in ``u_tile_5``
+(2, 9)
+====================================  =========================================  ====================
+
+Each proof ran in the equivalence checker from a reset, with every other
+input free and ``test_mode`` held at 0, as sign-off holds it. A register
+left set by the unmutated module, a reset value or an extra clock pulse on
+a counter that holds its value is never seen at these outputs. Sign-off
+still counts the three as survivors, because it does not try such proofs on
+a design of this size.
+
+The inverted slot gate loads slot 2 of the live plane half a fabric cycle
+early, at the falling edge before F3. That slot holds only truth tables and
+initial values of LUTs 3 to 5 of each cluster, so the only register that
+sees the early load is each LUT's own flop on F3, and F4 overwrites every
+LUT flop with its initial value before the clamp is released. A difference
+at the ports needs a frame written to the shadow plane inside that half
+cycle. At the specified clock periods the swap sequence ends long before a
+configuration reset lets the next frame in, so no test can see it. A proof
+with free clocks would not hold, since a much slower fabric clock lets that
+frame in, and none was run.
 
 Two points of the specification can be seen only by their end state. The
 capture at a saturated ``CRC_ERRORS`` cannot be reached in simulation, since

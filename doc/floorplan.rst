@@ -248,6 +248,92 @@ the drop is 3.17 mV on VDD and 3.48 mV on VSS, the worst tile stands at
 6.12 mV, and no window, clock cell or tile is a hot spot
 (``runs/hot-spots.rst``).
 
+Tile grid and utilisation at 983.04 MHz
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grade's tile draws 9.3 to 10.2 mW on the virus at TT, against release
+1.4's 7.96 mW, because the clock is 14% faster and the grade's layouts
+carry more SLVT and more repair buffers. On release 1.4's grid (M5 straps
+every 4.5 um) and at 4.0 um, the switch-network band across the middle of
+the tile and the rows along the south edge held windows of 2.2 to 3.1 mV,
+above the grid threshold of 2.1 mV. As in release 1.0, the current of the
+band's repeaters runs along the M1 and M2 rails to the via stacks under
+the M5 straps, and the drop follows the rails' run between stacks and the
+stacks' cuts. The rails cannot be widened, since the kit's M2 widths above
+18 nm are 90 nm and more, which broke the router's rules in 4,333 places.
+The grade's M5 straps therefore stand 3.0 um apart at the release's width,
+0.216 um. Narrower straps (0.12 um) at the same pitch left windows of 2.7
+and 3.1 mV.
+
+======================  ==========  ==========  ===============  ==============
+M5 straps               Power       Worst VDD   Worst VSS        Hot windows
+======================  ==========  ==========  ===============  ==============
+4.0 um, 0.216 um        9.31 mW     2.00 mV     2.76 mV          5
+3.5 um, 0.216 um        9.70 mW     2.13 mV     2.11 mV          3
+3.0 um, 0.120 um        9.53 mW     2.68 mV     3.09 mV          at least 4
+3.0 um, 0.216 um        10.24 mW    1.64 mV     1.56 mV          0
+======================  ==========  ==========  ===============  ==============
+
+A pair of straps takes 0.504 um of M5 in each pitch, 11% of the layer at
+4.5 um and 17% at 3.0 um. Global routing stays clear of overflow, with M5
+at about 47% of its capacity, and detailed routing is clean. Over the
+grade's layouts with the same settings, the routed cells filled 57.59% and
+57.97% of the core with straps 4.0 um apart, and 58.35%, 58.49% and
+58.83% with straps 3.0 um apart at 0.216 um, 0.78 points more on the mean.
+The cause of that cost is not shown. The narrower straps at 3.0 um block
+less of M5 than those at 4.0 um and still filled 58.06% and 57.96%, and
+the spread between runs of one grid (0.38 and 0.48 points) is of the same
+size as the cost.
+
+The grade's floorplan check therefore allows 59.3% of the core: the
+release's 58%, the measured cost of 0.8 points and the larger spread of
+0.5 points. That is 5.3 points of growth over the 54% at the floorplan,
+where the release allows 4. The release's rule reads more growth as
+repair fighting the timing, and at the grade repair does take part of the
+108 ps (``runs/tile-983.rst``), so the grade's rule is a rule of its own.
+Its layout of ``make routed-tile-983`` fills 58.49%, which leaves 0.81
+points (49 um2) for a later ECO. The outline cannot grow, because chip
+integration takes the grade into release 1.4's slot.
+
+The top's grid at the grade (``runs/fabric-983.rst``) gives the worst
+tile's clock node 6.45 mV at 9.44 mW a tile, in proportion to the tile's
+power. Against the grade's top threshold of 7.0 mV (below), that is a
+budget of about 10.2 mW of virus power a tile. The layout of ``make
+routed-tile-983`` draws 9.74 mW in its power run.
+
+Hot spots at 983.04 MHz
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The speed grade (see :doc:`plan`) keeps the rule and its definitions, and
+takes its terms again from the grade's own layouts. A grid window is hot
+above half of its level's limit, as before. The clock terms use the
+grade's insertion on ``cfg_clk``, the slower tree, from the clock reports
+of the layouts of ``make routed-tile-983`` (109.1 ps at FF, 192.5 ps at SS,
+``clocks_6_final.txt``) and ``make fabric-983`` (245.0 ps at FF, 389.1 ps
+at SS, ``fabric_clocks_6_final.txt``), and the setup slack of the grade's
+sign-off runs: +27.9 ps for the tile (``signoff run signoff/tile_983.toml
+--only timing``) and about +35 ps for the top (the flow's final report;
+its sign-off run gives the figure).
+
+==========================  ============================================  ==================
+Hot spot                    Threshold                                     In mV at 0.7 V
+==========================  ============================================  ==================
+tile, grid window           0.6% / 2 = 0.3% on one rail                   2.1
+tile, clock, hold           2 ps / (0.8 x 109.1 ps) = 2.29%               16.0
+tile, clock, setup          7.0 ps / (1.25 x 192.5 ps) = 2.9%             20.3
+top, grid window            1.8% / 2 = 0.9% on one rail                   6.3
+top, clock, hold            2 ps / (0.8 x 245.0 ps) = 1.02%               7.1
+top, clock, setup           8.8 ps / (1.25 x 389.1 ps) = 1.8%             12.7
+==========================  ============================================  ==================
+
+Hold sets both clock thresholds. Rounded down, they are 2.25% (15.75 mV)
+in the tile and 1.00% (7.0 mV) at the top, where release 1.4 has 1.85% and
+0.95%: the grade's trees are shorter, so the same drop slows them by less.
+The setup term falls below the hold term once the grade closes with less
+than about 22 ps of setup in the tile (0.0225 x 1.25 x 192.5 ps x 4) or
+19 ps at the top (0.0100 x 1.25 x 389.1 ps x 4), and the threshold must
+then be derived again from that slack.
+
 Clocking
 --------
 

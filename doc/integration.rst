@@ -329,3 +329,108 @@ fabric   VSS   3.48     0.498   1.8      69.76       ``output464`` at 464.6, 145
 
 The two levels' drops add, and ``make ir-budget`` holds their sum at
 1.25 times the virus power to 3% of the supply.
+
+Speed grade 983.04 MHz
+----------------------
+
+The speed grade is the same block with ``fabric_clk`` at 983.04 MHz
+(1.01725 ns), eight times the 122.88 MS/s sample rate. It is release 1.4's
+design, ECO 1 included, laid out again from synthesis at the faster clock
+(see :doc:`plan`). Its ports, pin shapes, pin order and outline are those
+of release 1.4's top, and the grade's sign-off (``fabric-983``) compares
+them with the released database, so either grade goes into the same slot
+of the chip with the same wiring. The grade reads the same bump map,
+``signoff/fabric_bumps.toml``. Its power grid is laid out again, so take
+its supply straps from the grade's own DEF and LEF. The tile keeps its
+outline, pin sides and layers.
+
+The grade is not signed off yet. Integrate it only from a commit at which
+both ``tile-983`` and ``fabric-983`` pass sign-off.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the grade's views beside release 1.4's, in
+``build/handoff/grade983/``, with the same file names as the release's.
+Take every view of a grade from its own folder, because the same file
+name holds a different layout in each.
+
+====================================  =================================================  ======================================
+View                                  Files in ``build/handoff/grade983/``               Use
+====================================  =================================================  ======================================
+LEF abstract                          ``tile/efpga_tile.lef``,                           the same outline and pins as
+                                      ``fabric/efpga_fabric.lef``                        release 1.4's
+Liberty, slow, typical, fast          ``fabric/efpga_fabric_slow.lib`` and so on, and    chip-level timing and synthesis at
+                                      the tile's in ``tile/``                            the grade's clock
+SPEF, each corner                     ``fabric/efpga_fabric_slow.spef`` and so on, and   flat timing with the netlists
+                                      the tile's in ``tile/``
+routed database, DEF, GDS, netlist    ``efpga_fabric.odb``, ``.def``, ``.gds``, ``.v``   chip assembly, DRC and LVS,
+                                      in ``fabric/``, the tile's in ``tile/``            gate-level simulation
+SDC, functional and shift             ``fabric/fabric_func.sdc``,                        the grade's constraints, see below
+                                      ``fabric/fabric_shift.sdc``,
+                                      ``tile/tile_func.sdc``, ``tile/tile_shift.sdc``
+power virus                           ``fabric/efpga_fabric_virus.txt``                  the same file as release 1.4's
+IR maps                               ``ir/tile_VDD.png`` and so on,                     static drop at the grade's virus load
+                                      ``ir/figures.txt``, ``ir/hot_spots.txt``
+manifest                              ``SHA256SUMS``                                     check a copy with ``sha256sum -c``
+====================================  =================================================  ======================================
+
+The views are written as release 1.4's are (see `Hand-off views`_), with
+the same corners, and the Liberty views leave out the same input drivers,
+derate and exceptions. The SDC files of the hand-off are copies of the
+grade's constraints:
+
+=======  =====================================  ===================================
+Mode     Top                                    Tile
+=======  =====================================  ===================================
+func     ``constraints/fabric_983_func.sdc``    ``constraints/tile_983_func.sdc``
+shift    ``constraints/fabric_983_shift.sdc``   ``constraints/tile_983_shift.sdc``
+=======  =====================================  ===================================
+
+To time the grade flat, read ``constraints/fabric_983_flat.sdc`` after
+the top's constraints of the mode and the tile's inner exceptions.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================  =======================  =======================
+Clock or ports                            Release 1.4              Grade
+========================================  =======================  =======================
+``fabric_clk``                            860.16 MHz (1.16257 ns)  983.04 MHz (1.01725 ns)
+``cfg_clk``                               500 MHz (2.0 ns)         500 MHz (2.0 ns)
+both clocks in scan shift                 100 MHz                  100 MHz
+setup uncertainty of ``fabric_clk``       34.88 ps                 34.88 ps
+``user_in`` and ``user_out``, outside     580 / 0 ps               580 / 0 ps
+``s_axis_*`` and ``reg_*``, outside       800 / 0 ps               800 / 0 ps
+``fabric_clk`` scan ports, ``func`` mode  581.3 / 0 ps             508.6 / 0 ps
+reset ports into their synchronisers      1,160 ps                 1,017 ps
+========================================  =======================  =======================
+
+The port delays are max / min, counted from the mean clock arrival at
+the fabric's registers as in `Port budgets`_. Your side of the user I/O,
+the frame stream and the register port keeps release 1.4's budget, with
+the same drivers and loads. The fabric's own part of the user I/O paths
+shrinks to 402.37 ps, from the mean clock arrival at its registers to the
+pin or from the pin to the register. The two clocks stay asynchronous to
+each other.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+The power virus is the same configuration and the same loader file. The
+grade's virus power and its IR drop are those of the virus run at the
+grade's clock in the grade's sign-off runs, and ``ir/figures.txt`` of its
+hand-off gives them with the runs that made them. They are not in this
+document yet. Release 1.4's figures do not carry over, because the
+dynamic power grows with the clock, 983.04 / 860.16 times at the same
+activity, and the grade's extra cells add their own.
+
+Configurations
+~~~~~~~~~~~~~~
+
+The frames, the configuration bit map, the registers and the swap sequence
+are those of release 1.4, so a configuration written for one grade loads
+into the other, and one loader serves both. A swap still takes at most 24
+fabric cycles. At the faster clock the ``cfg_clk`` steps of the handshake
+count more fabric cycles, and the bench measures the grade's swap time at
+1.01725 ns (see :doc:`plan`).

@@ -297,3 +297,172 @@ Floorplan and clocking
 
 The floorplan follows the data flow, and its derivation is in
 :doc:`floorplan`.
+
+Speed grade 983.04 MHz
+----------------------
+
+The speed grade runs the same design with the fabric clock at 983.04 MHz,
+eight times the 122.88 MS/s sample rate, so its period is 1.01725 ns
+against release 1.4's 1.16257 ns. It is release 1.4's design, the released
+RTL with ECO 1's patch (``eco/rtl.patch``), hardened again from synthesis
+at the faster clock. The RTL, the bench and the configuration frames are
+those of release 1.4, so a configuration written for one grade loads into
+the other. Release 1.4 stays as it is, with its configurations ``tile``,
+``fabric`` and ``fabric-eco1``.
+
+==============  ============================  ===========================  ===================
+Sign-off name   Configuration                 Sources                      Build folder
+==============  ============================  ===========================  ===================
+``tile-983``    ``signoff/tile_983.toml``     ``rtl/``, which ECO 1 does   ``build/tile983``
+                                              not touch
+``fabric-983``  ``signoff/fabric_983.toml``   release 1.4's, with eight    ``build/fabric983``
+                                              ``tile-983``
+==============  ============================  ===========================  ===================
+
+Each configuration includes the locked limits of its level and adds the
+goal ``period_ns`` at most 1.01725. The locked period and max-delay
+figures are upper bounds and the locked uncertainty is a floor, so the
+same limits can hold the grade. The top's ``[frozen]`` table compares its
+ports, pins, pin order and outline with the released top, so chip
+integration can take either grade into the same slot. The tile keeps its
+outline, pin sides and layers. The grade's constraints are
+``constraints/tile_983_func.sdc`` and ``tile_983_shift.sdc`` for the tile,
+and ``constraints/fabric_983_func.sdc``, ``fabric_983_shift.sdc`` and
+``fabric_983_flat.sdc`` for the top.
+
+Budgets
+~~~~~~~
+
+Every budget is counted as in release 1.4, from the mean clock arrival at
+the registers of the level.
+
+==============================================  =======================  =======================
+Budget                                          Release 1.4              Grade
+==============================================  =======================  =======================
+``fabric_clk`` period                           1162.57 ps               1017.25 ps
+setup uncertainty, ``fabric_clk``               34.88 ps                 34.88 ps
+hold uncertainty, both clocks                   8 ps                     8 ps
+``cfg_clk`` period                              2.0 ns                   2.0 ns
+both clocks in ``shift``                        10 ns                    10 ns
+link, flop to flop across a channel             1127.69 ps               982.37 ps
+link, driving side                              887.69 ps                742.37 ps
+link, output delay and input arrival            240 and 897.69 ps        240 and 752.37 ps
+user I/O, outside each way                      580 ps                   580 ps
+user I/O, inside each way                       547.69 ps                402.37 ps
+frame stream and register port                  800 ps each way          800 ps each way
+swap strobes and fabric reset into the tile     581.3 ps                 508.6 ps
+swap request and acknowledge wires              500 ps                   500 ps
+other crossings and reset ports                 1160 ps                  1017 ps
+region identifier, each side of the tile's pin  580 ps                   508.5 ps
+swap time, worst case, against 24 cycles        24.30 of 27.90 ns        23.14 of 24.41 ns
+clamp window                                    exactly 3 fabric cycles  exactly 3 fabric cycles
+SLVT share of each level's cells                at most 25%              at most 25%
+static drop at the level's virus power          0.6% tile, 1.8% top      0.6% tile, 1.8% top
+hot spots, grid window                          half the level's limit   half the level's limit
+hot spots, clock cell, VDD drop and VSS rise    1.85% tile, 0.95% top    1.85% tile, 0.95% top,
+                                                                         unless setup slack is
+                                                                         under 21 or 19 ps
+tile cells in the core, routed                  57.68% (at most 58%)     at most 59.3%
+==============================================  =======================  =======================
+
+The setup uncertainty stays at 34.88 ps, the specification's floor. It is
+3% of release 1.4's period and 3.4% of the grade's. The link keeps the
+release's split. The receiving tile keeps 230 ps and the channel about
+10 ps, so every link output still waits 240 ps outside, and the driving
+side takes what the shorter period leaves (982.37 - 240 = 742.37 ps). The
+user I/O keeps 580 ps outside each way, so the chip's side of those ports
+does not change and the fabric's side loses the whole 145.32 ps. The swap
+strobes and the fabric reset into the tile take half the period, as
+before. Crossings and reset ports are bounded at one grade period rounded
+down, and the region identifier at half of it on each side of the tile's
+pin.
+
+In the worst-case swap time (see `Swap handshake`_) the wait for the first
+fabric edge and the seven fabric cycles shrink to 1.02 and 7.12 ns, which
+gives 23.14 ns against 24 cycles of 1.01725 ns. The ``cfg_clk`` steps keep
+their length in ns, so they count 14% more fabric cycles. The worst swap
+that the bench measured on release 1.4, 18.92 cycles or 22.0 ns, would
+read at most 21.6 cycles at the grade. The clamp window and the frame
+rate are fixed by the RTL. The grade's design descriptions give every bench
+run ``+period_ns=1.01725``, so the swap and clamp goals are measured at the
+grade's clock.
+
+At the same activity the virus's dynamic power grows with the clock, by
+983.04 / 860.16 = 1.143. Scaled so, release 1.4's worst tile node, 1.904 mV
+(0.272%), becomes about 2.18 mV (0.311%) against the tile's 0.6%, and the
+two levels' drops summed at 1.25 times the power become about 1.08% (VSS)
+against 3%. The drop limits hold with room, but the hot-spot rule does not.
+A tile window of 2.18 mV is above half the tile's limit (2.10 mV), and the
+top's worst tile pin, 6.12 mV of VDD drop and VSS rise, becomes 6.99 mV
+against the top's clock threshold of 6.65 mV. Both grids therefore change
+for the grade. :doc:`floorplan` gives the hot-spot rule at the grade, with
+its setup term taken again from the grade's slack. The grade's extra cells
+and SLVT draw more than the clock's share, so the figures of the grade's
+sign-off runs decide, not this scaling.
+
+Gap of each path
+~~~~~~~~~~~~~~~~
+
+Every path on ``fabric_clk`` loses 145.32 ps at the grade, because the
+period shrinks by that much while the link's receiving side, the user I/O's
+outside budget and the uncertainty stay as they are. The gain that a path
+needs is 145.32 ps less its slack in release 1.4's sign-off. It is taken
+neither from the period nor from the pre-layout estimate in the
+constraints.
+
+==============================================================  ========  ===========
+Path in release 1.4's sign-off, SS                              Slack     Gain needed
+==============================================================  ========  ===========
+tile, worst: ``link_in_q[24]`` to a LUT flop of cluster 3       +36.9 ps  108.4 ps
+tile, worst link output: ``link_in_q[3]`` to ``link_out_s[3]``  +64.0 ps  81.4 ps
+==============================================================  ========  ===========
+
+The worst tile path must gain about 108 ps, 10.7% of the grade's period,
+with the RTL unchanged. The top's worst path in release 1.4's sign-off,
++30.9 ps from the ingest to the first-drop register, runs on ``cfg_clk``,
+which the grade does not change, so the top's gap is that of its worst
+``fabric_clk`` path. Crossings bounded at one period lose 143 ps of their
+bound.
+
+Tile area
+~~~~~~~~~
+
+The tile keeps its frozen outline, 101.142 x 63.180 um, with a core of
+6,039.88 um2. The floorplan check holds the routed cells, taps included, to
+58% of the core, 3,503 um2. Release 1.4 fills 57.68% (3,484 um2), which
+leaves about 19 um2 for the grade, and the grid change shares them. Release
+1.1's routed area recovery gave back 21 um2 for 14.4 ps of setup
+(``runs/scan-hold.rst``). At that rate 108 ps bought by sizing would cost
+about 160 um2 and fill about 60.3% of the core.
+
+The means are therefore taken in order of their area cost:
+
+1. the correlation of the flow's timing with sign-off's, so that repair
+   works on the slack that sign-off reads;
+2. SLVT on the paths that need it, within the 25% cap. ASAP7's SLVT cells
+   have the footprints of their LVT twins, and release 1.4's tile holds
+   605 SLVT cells of 23,351, so about 5,200 more fit under the cap;
+3. placement and the clock tree;
+4. sizing and buffers, within what is left of the 19 um2.
+
+A grade that needs more than 58% of the core is a floorplan change. It is
+derived in :doc:`floorplan` and reviewed before its runs, because the
+outline is frozen with the RTL and the top places the tile between fixed
+channels. The grade took that step for its grid. The M5 straps that clear
+its hot windows stand 3.0 um apart, and its layouts filled 58.35% to
+58.83% of the core, so the grade's floorplan check allows 59.3%, as
+:doc:`floorplan` derives and rows G4 to G7 of :doc:`design_review` review.
+
+If the grade is missed after three different attempts, each founded on
+the cause that the runs before it showed, the best period that signs off
+stands in ``signoff/pending`` with its cause. A miss is judged against each
+path's release 1.4 slack, as above.
+
+Closing
+~~~~~~~
+
+The tile met the grade's period on its first trial with the release's
+flow, because synthesis and repair at the faster clock spent the slack
+that release 1.4's routed recovery had given back for power. What the
+grade then needed was area and grid, not delay. ``runs/tile-983.rst``
+records the tile's attempts and ``runs/fabric-983.rst`` the top's.

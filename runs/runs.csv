@@ -28,3 +28,7 @@ r14-fabric-eco1,fabric,80,release 1.4: ECO 1 on the released routed top; make si
 fabric983-trial1,fabric,80,983.04 MHz grade: routed with GDS over the release's tile views; release settings,-81.7,-1273.9,124.4,15.9 (FF),not read,0,68229 die; SLVT 27.6%,2184ffa (working tree),fabric-983.rst
 fabric983-trial2,fabric,80,983.04 MHz grade: routed with GDS over tile-983's Liberty views and the release's LEF; release settings; sign-off timing +30.8 setup +15.2 hold,37.0,0,35.4,17.3 (FF),GR 2 tracks on 2 edges,0,68229 die; SLVT 3.4%,2184ffa (working tree),fabric-983.rst
 fabric983-grid54,fabric,80,983.04 MHz grade: M7 pairs at a 54th of the column pitch; slot pins; repair margin 25 ps; sign-off timing PASS +36.1 setup +15.6 hold,35.0 (flow; sign-off 36.1),0,35.0,16.5 (FF; sign-off 15.6),GR 1 track on 1 edge,0,68229 die; SLVT 3.7%,2184ffa (working tree),fabric-983.rst
+tile983-trial1,tile,80,983.04 MHz grade: release flow with synthesis at the grade; outline taken from synthesis; sign-off timing +35.5 setup +7.2 hold; 6 hot windows at 9.44 mW,25.1,0,396.1,7.3 (FF),GR within free tracks,0,6448 die; 57.69% routed; SLVT 7.1%,900d76b,tile-983.rst
+tile983-frozen,tile,80,983.04 MHz grade: frozen outline; synthesis at the grade; routed recovery taken back,24.3,0,see runs record,6.4 (FF),GR within free tracks,0,6390 die; 58.66% routed,working tree of cedd7cc,tile-983.rst
+tile983-m5-40,tile,80,983.04 MHz grade: synthesis at the release's target; M5 4.0 um; recovery kept; sign-off timing +21.9 setup +5.5 hold; 5 hot windows at 9.31 mW,11.6,0,see runs record,6.3 (FF),GR within free tracks,0,6390 die; 57.59% routed; SLVT 7.4%,working tree of cedd7cc,tile-983.rst
+tile983-m5-30,tile,80,983.04 MHz grade: M5 3.0 um; recovery at the highest margin kept and a second sizing; sign-off timing +27.9 setup +4.7 hold; no hot window at 9.74 mW,15.7,0,360.6,4.8 (FF),GR one edge within free tracks,0,6390 die; 58.49% routed; SLVT 5.5%,8ee597f,tile-983.rst
