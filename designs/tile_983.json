@@ -39,23 +39,24 @@
   "bench": {
     "top": "efpga_tb",
     "files": [
-      "rtl/efpga_sync.sv",
-      "rtl/efpga_reset_sync.sv",
-      "rtl/efpga_crc32.sv",
-      "rtl/efpga_frame_ingest.sv",
-      "rtl/efpga_frame_decode.sv",
-      "rtl/efpga_frame_head.sv",
-      "rtl/efpga_register_port.sv",
-      "rtl/efpga_swap_control.sv",
-      "rtl/efpga_swap_sequencer.sv",
-      "rtl/efpga_region_id.sv",
-      "rtl/efpga_user_io.sv",
-      "rtl/efpga_fabric.sv",
-      "tb/efpga_tb.sv"
+      "build/eco1/src/rtl/efpga_sync.sv",
+      "build/eco1/src/rtl/efpga_reset_sync.sv",
+      "build/eco1/src/rtl/efpga_crc32.sv",
+      "build/eco1/src/rtl/efpga_frame_ingest.sv",
+      "build/eco1/src/rtl/efpga_frame_decode.sv",
+      "build/eco1/src/rtl/efpga_first_drop.sv",
+      "build/eco1/src/rtl/efpga_frame_head.sv",
+      "build/eco1/src/rtl/efpga_register_port.sv",
+      "build/eco1/src/rtl/efpga_swap_control.sv",
+      "build/eco1/src/rtl/efpga_swap_sequencer.sv",
+      "build/eco1/src/rtl/efpga_region_id.sv",
+      "build/eco1/src/rtl/efpga_user_io.sv",
+      "build/eco1/src/rtl/efpga_fabric.sv",
+      "build/eco1/src/tb/efpga_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco1/src/tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_tile_0",
@@ -68,7 +69,10 @@
       "+test=fabric_reset +period_ns=1.01725",
       "+test=workload +period_ns=1.01725",
       "+test=sweep +period_ns=1.01725",
-      "+test=counters +period_ns=1.01725"
+      "+test=counters +period_ns=1.01725",
+      "+test=first_drop +cases=build/eco1/src/tests/cases +period_ns=1.01725",
+      "+test=first_drop_resets +cases=build/eco1/src/tests/cases +period_ns=1.01725",
+      "+test=first_drop_count +cases=build/eco1/src/tests/cases +period_ns=1.01725"
     ]
   },
   "spec": "doc/plan.rst",

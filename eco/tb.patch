@@ -1,4 +1,4 @@
-# ECO 1 bench: first-drop register runs
+# ECO 1 bench: first-drop register runs, and a schedule that holds at the 983.04 MHz grade
 --- a/tb/efpga_tb.sv
 +++ b/tb/efpga_tb.sv
 @@ -11,7 +11,9 @@
@@ -12,16 +12,25 @@
    localparam int MAX_FRAMES = 1024;
    localparam int MAX_RECORDS = 32768;
  
-@@ -45,6 +47,8 @@
+@@ -41,10 +43,17 @@
+   localparam int FABRIC_RESET_WAIT_SWAP = 120;
+   localparam int FABRIC_RESET_ACK_FIRST = 3;
+   localparam int FABRIC_RESET_ACK_LAST = 8;
++  localparam int FABRIC_RESET_FILLERS = 12;
+   localparam int WORKLOAD_FRAMES = 1000;
    localparam int WORKLOAD_END = 1950;
    localparam int COUNTERS_DROPS = 16400;
    localparam int COUNTERS_END = 30000;
 +  localparam int FIRST_DROP_RESETS_END = 2000;
 +  localparam int FIRST_DROP_COUNT_END = 2000;
++
++  // Fabric period of model/efpga_model/runs.py, for which the wait times
++  // above were set
++  localparam real MODEL_PERIOD = 1.16257;
  
    // Register map
    localparam logic [7:0] PARAMS = 8'h00;
-@@ -54,6 +58,7 @@
+@@ -54,6 +63,7 @@
    localparam logic [7:0] CRC_ERRORS = 8'h10;
    localparam logic [7:0] ADDR_ERRORS = 8'h14;
    localparam logic [7:0] FRAMES = 8'h18;
@@ -29,7 +38,7 @@
    localparam logic [7:0] REGION_ID0 = 8'h20;
  
    localparam int SWAP_ACK_LIMIT = 24;
-@@ -105,7 +110,7 @@
+@@ -105,7 +115,7 @@
    int load_total;
    int reset_offset_last = FABRIC_RESET_ACK_LAST;
    int unmapped_total = 14;
@@ -38,7 +47,7 @@
    int register_span = 64;
    int address_bits = 8;
    int step_total;
-@@ -163,6 +168,7 @@
+@@ -163,6 +173,7 @@
    bit c_ack [HISTORY];
    bit c_err [HISTORY];
    logic [31:0] c_rdata [HISTORY];
@@ -46,7 +55,7 @@
  
    // Samples are taken one picosecond before each rising edge, which is
    // what the edge itself samples in a zero-delay simulation.
-@@ -355,11 +361,14 @@
+@@ -355,11 +366,14 @@
    int cfg_port_rise_edge = -1;
    bit cfg_recovering = 1'b0;
    int held_answers = 0;
@@ -61,7 +70,7 @@
  
    function automatic bit is_region_id(logic [7:0] address);
      return address >= REGION_ID0 && address <= REGION_ID0 + 8'h1C && address[1:0] == 2'b00;
-@@ -377,6 +386,7 @@
+@@ -377,6 +391,7 @@
      c_ack[e] = bit_is(reg_ack);
      c_err[e] = bit_is(reg_err);
      c_rdata[e] = reg_rdata;
@@ -69,7 +78,7 @@
      frame_kind[e] = -1;
      if (c_valid[e] && c_ready[e] && stream_queue.size() > 0)
        frame_kind[e] = stream_queue[0].kind;
-@@ -492,6 +502,7 @@
+@@ -492,6 +507,7 @@
      access_open = 1'b0;
      if (access_held) begin
        held_answers++;
@@ -77,7 +86,7 @@
        if (!c_err[e])
          fail($sformatf("reg_req held through a configuration reset answered without reg_err (cfg edge %0d)", e));
        access_held = 1'b0;
-@@ -512,8 +523,13 @@
+@@ -512,8 +528,13 @@
      end
    endfunction
  
@@ -92,7 +101,7 @@
      if (!c_we[e])
        return;
      case (c_addr[e])
-@@ -545,13 +561,38 @@
+@@ -545,13 +566,38 @@
      return flags;
    endfunction
  
@@ -133,7 +142,7 @@
    endfunction
  
    // -------------------------------------------------------------------
-@@ -633,7 +674,7 @@
+@@ -633,7 +679,7 @@
    endtask
  
    function automatic bit mapped(logic [7:0] address);
@@ -142,7 +151,7 @@
    endfunction
  
    function automatic bit writable(logic [7:0] address);
-@@ -658,6 +699,7 @@
+@@ -658,6 +704,7 @@
        ADDR_ERRORS: value = expected_count(1, e);
        FRAMES: value = expected_count(2, e);
        SWAP: value = '0;
@@ -150,7 +159,21 @@
        default: begin
          int r = (address - REGION_ID0) / 4;
          value[15:0] = region_id[r];
-@@ -1232,6 +1274,7 @@
+@@ -1180,6 +1227,13 @@
+       fail($sformatf("%0.3f cfg cycles per frame over an uninterrupted stream", ratio));
+   endtask
+ 
++  // Filler traffic must end at the same point of the fabric schedule at
++  // any period. It streams in cfg cycles, so a faster fabric clock takes
++  // fewer configurations of it.
++  function automatic int filler_sets(int sets);
++    return $rtoi(sets * fabric_period / MODEL_PERIOD + 0.001);
++  endfunction
++
+   function automatic int push_fillers(int index, int sets);
+     int tag = -1;
+     for (int k = 0; k < sets; k++)
+@@ -1232,6 +1286,7 @@
      reg_expect(CRC_ERRORS, 32'h0);
      reg_expect(ADDR_ERRORS, 32'h0);
      reg_expect(FRAMES, 32'h0);
@@ -158,7 +181,7 @@
    endtask
  
    task automatic run_load();
-@@ -1433,9 +1476,9 @@
+@@ -1433,9 +1488,9 @@
    endtask
  
    task automatic run_registers();
@@ -170,7 +193,104 @@
      logic [31:0] status;
      int start_a;
      int start_b;
-@@ -2075,6 +2118,383 @@
+@@ -1688,6 +1743,7 @@
+ 
+     $display("swapping the shadow planes kept through the resets");
+     wait_fabric(anchor + CFG_RESET_WAIT_AFTER, "after the resets");
++    wait_pair_phase();
+     pending_other_id[6] = frame_id(id_frames[1]);
+     pending_other[6] = 1'b1;
+     swap(8'hC0, 1'b0, "regions 6 and 7 after the resets");
+@@ -1741,26 +1797,67 @@
+ 
+   // A request raised on edge X + 3 reaches the sequencers' mask sample on
+   // the fourth fabric edge after it. A configuration reset that falls
+-  // after X + 2 resets the request side on X + 5. Wait, one cfg edge at a
+-  // time, until a write raised now puts that sample at least MASK_MARGIN
+-  // after X + 5, so that the mask is read after the reset.
++  // after X + 2 resets the request side on X + 5. This is how long after
++  // that reset the mask is sampled for a write raised just after the cfg
++  // edge at `moment`.
++  function automatic real mask_sample_margin(realtime moment);
++    realtime rise = moment + 4 * cfg_period;
++    return next_fabric_edge(rise) + 3 * fabric_period - rise - 2 * cfg_period;
++  endfunction
++
++  // First fabric edge after a moment, counted on from the latest edge
++  function automatic realtime next_fabric_edge(realtime moment);
++    realtime edge_time = fabric_time[fabric_now()];
++    while (edge_time <= moment)
++      edge_time += fabric_period;
++    return edge_time;
++  endfunction
++
++  // Wait, one cfg edge at a time, until a write raised now puts the mask
++  // sample at least MASK_MARGIN after the reset of the request side
+   task automatic wait_late_mask_sample();
+-    realtime rise;
+-    realtime sample;
++    real margin;
+     int tries = 0;
+     do begin
+       @(posedge cfg_clk);
+       #(SKEW);
+-      rise = cfg_time[cfg_now()] + 4 * cfg_period;
+-      sample = fabric_time[fabric_now()];
+-      while (sample <= rise)
+-        sample += fabric_period;
+-      sample += 3 * fabric_period;
++      margin = mask_sample_margin(cfg_time[cfg_now()]);
+       tries++;
+-    end while (sample < rise + 2 * cfg_period + MASK_MARGIN && tries < 8);
++    end while (margin < MASK_MARGIN && tries < 8);
+     if (tries >= 8)
+       fail("no clock phase found that samples the swap mask after the request side is reset");
+-    $display("the sequencers sample the mask %0.3f ns after the request side is reset", sample - rise - 2 * cfg_period);
++    $display("the sequencers sample the mask %0.3f ns after the request side is reset", margin);
++  endtask
++
++  // Edge after which the X + 2 pair raises its write, for a swap raised
++  // just after the cfg edge at `moment`
++  function automatic realtime pair_write_edge(realtime moment);
++    realtime f1 = next_fabric_edge(moment + 4 * cfg_period) + 4 * fabric_period;
++    realtime edge_time = moment;
++    while (edge_time <= f1 + CFG_RESET_WAIT_PAIR * fabric_period)
++      edge_time += cfg_period;
++    return edge_time;
++  endfunction
++
++  // The model's span leaves the X + 2 pair only a few cfg edges to find a
++  // late mask sample, and at 983.04 MHz that phase is under 20 ps wide.
++  // Hold back the swap before it instead, whose span is wide, until its F1
++  // puts the pair on that phase. The search covers the clocks slipping
++  // three fabric periods against each other.
++  task automatic wait_pair_phase();
++    real slip = cfg_period - fabric_period * $floor(cfg_period / fabric_period + 0.5);
++    int limit = slip * slip > 1.0e-6 ? $rtoi($ceil(3.0 * fabric_period / (slip < 0.0 ? -slip : slip))) : 1;
++    real margin;
++    int tries = 0;
++    do begin
++      @(posedge cfg_clk);
++      #(SKEW);
++      margin = mask_sample_margin(pair_write_edge(cfg_time[cfg_now()] + cfg_period));
++      tries++;
++    end while (margin < MASK_MARGIN && tries < limit);
++    if (margin < MASK_MARGIN)
++      fail($sformatf("no swap edge within %0d cfg edges puts the X + 2 pair on a late mask sample", limit));
++    $display("swap held back %0d cfg edges for the phase of the X + 2 pair", tries - 1);
+   endtask
+ 
+   // Regions 0 and 7 swapped with a reset after X + edges, which follows
+@@ -1792,7 +1889,7 @@
+     swap(8'hFF, 1'b0, "base");
+     void'(push_config(8));
+     shadow_id(2, 8);
+-    void'(push_fillers(0, 12));
++    void'(push_fillers(0, filler_sets(FABRIC_RESET_FILLERS)));
+ 
+     $display("fabric reset in mid-traffic");
+     fabric_reset_after(anchor + FABRIC_RESET_WAIT_FIRST, first_edge);
+@@ -2075,6 +2172,383 @@
    endtask
  
    // -------------------------------------------------------------------
@@ -554,7 +674,7 @@
    // Main
  
    initial begin : main
-@@ -2116,6 +2536,9 @@
+@@ -2116,6 +2590,9 @@
        "workload": run_workload();
        "sweep": run_sweep();
        "counters": run_counters();
@@ -564,7 +684,7 @@
        default: fail($sformatf("unknown run %s", test));
      endcase
  
-@@ -2129,12 +2552,13 @@
+@@ -2129,12 +2606,13 @@
      $finish;
    end
  

@@ -88,6 +88,7 @@ test-eco1:
 OWN_983_CHECKS := scan-shift-tile scan-shift-fabric four-state flat-timing check-targets ir-maps ir-budget hot-spots
 
 signoff-tile-983:
+	$(MAKE) --no-print-directory eco1-sources
 	$(MAKE) --no-print-directory routed-tile-983 check-barred-tile-983
 	signoff run signoff/tile_983.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
