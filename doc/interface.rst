@@ -38,14 +38,17 @@ bits        1,776   1,824   2,000   2,048   2,096
 Clocks and resets
 -----------------
 
-================  =========================  ============  ================
-Port              Func period                Shift period  Reset
-================  =========================  ============  ================
-``fabric_clk``    1.16257 ns (860.16 MHz)    10 ns         ``fabric_rst_n``
-``cfg_clk``       2.0 ns (500 MHz)           10 ns         ``cfg_rst_n``
-================  =========================  ============  ================
+================  ============================  ============  ================
+Port              Func period                   Shift period  Reset
+================  ============================  ============  ================
+``fabric_clk``    1.16257 ns (860.16 MHz), or   10 ns         ``fabric_rst_n``
+                  1.01725 ns (983.04 MHz) in
+                  the faster grade
+``cfg_clk``       2.0 ns (500 MHz)              10 ns         ``cfg_rst_n``
+================  ============================  ============  ================
 
-The two clocks are asynchronous to each other. Each reset is active low and
+The two clocks are asynchronous to each other. Everything below holds at
+either grade's fabric period; limits in fabric cycles stay in cycles. Each reset is active low and
 may be asserted and released at any time, without regard to its clock.
 Inside the fabric each reset is asserted on an edge of its own clock within
 two cycles, and its release is held for at least 16 cycles of its own

@@ -104,13 +104,13 @@ south-west tile to ``user_out_q[77]`` in the north strip through eight
 BUFx2 repeaters. Repair after the clock tree and at global route aimed at
 5 ps only.
 
-=====================  ==========  ===========  ==========  ==========
+======================  ==========  ===========  ==========  ==========
 ``SETUP_SLACK_MARGIN``  GRT setup   routed       after ECO   SLVT
-=====================  ==========  ===========  ==========  ==========
-5 (release)            +24.1 ps    +28.7 ps     +28.7 ps    24.60%
-25 (kept)              +49.6 ps    +46.1 ps     +35.0 ps    3.70%
-45                     +60.0 ps    +56.4 ps     +35.1 ps    3.30%
-=====================  ==========  ===========  ==========  ==========
+======================  ==========  ===========  ==========  ==========
+5 (release)             +24.1 ps    +28.7 ps     +28.7 ps    24.60%
+25 (kept)               +49.6 ps    +46.1 ps     +35.0 ps    3.70%
+45                      +60.0 ps    +56.4 ps     +35.1 ps    3.30%
+======================  ==========  ===========  ==========  ==========
 
 At 45 ps the hold at FF fell to +8.7 ps on ``user_in[56]``, against
 +16.5 ps at 25 ps, so ``config_983.mk`` sets 25 ps.
@@ -206,22 +206,29 @@ flop's asynchronous clear, which the reset entry covers. The grade's
 configuration leaves that entry out. Such a path is not judged by the
 crossings check.
 
-What is open
+Final layout
 ------------
 
-- The bench fails ``cfg_reset`` and ``fabric_reset`` with
-  ``+period_ns=1.01725``: ``no clock phase found that samples the swap mask
-  after the request side is reset`` and ``the bench is 22 fabric cycles
-  late for its schedule``, with gaps of 308 and 117 cycles outside the
-  modelled 285 to 306 and 85 to 106.
-- The tile hot spot above, at 10.04 mW a tile.
-- ``tile-983``'s LEF differs from the release's in 63 pin rectangles on
-  the south edge, though its outline is now the release's.
-- ``scan-shift-tile``, ``scan-shift-fabric``, ``ir-maps``, ``ir-budget``
-  and ``hot-spots`` through ``FABRIC_983_OWN_VARS`` were not run: they
-  need the grade's whole sign-off runs in ``build/signoff/fabric-983`` and
-  ``build/signoff/tile-983``, and the scan checks rebuild ``build/tile983``
-  where its stamps are out of date.
-- Power, IR, DRC, LVS, antenna, gate simulation, coverage, mutants and
-  faults of the grade were not run through sign-off, except the power and
-  IR runs above.
+The top was laid out again with the same settings over the views of the
+grade's final tile (``runs/tile-983.rst``: M5 straps 3.0 um apart,
++27.9 ps setup and +4.7 ps hold in sign-off's timing, 9.74 mW on the
+virus). The flow's final report reads +35.1 ps of setup at SS and
++17.1 ps of hold at FF. The project's own checks on this top and tile,
+run through ``FABRIC_983_OWN_VARS`` ahead of the whole sign-off, passed:
+scan shift through every chain of both levels, four-state, floorplan and
+scan targets, and flat timing (func at SS +15.9 ps inside a tile and
++48.6 ps tile to tile; hold at FF +4.8 ps inside a tile in both modes,
+and at the top alone +5.2 ps in func and +4.6 ps in shift). The IR checks
+read the whole sign-off runs.
+
+What changed since the trials:
+
+- The two bench runs that failed at the grade's period were schedule
+  faults of the bench, fixed in ECO 1's bench patch (``runs/bench-983.rst``).
+- The clock hot-spot thresholds are taken from the grade's own insertion,
+  which is shorter than release 1.4's: 1.00% (7.0 mV) at the top, where
+  the trials used 0.95% (``doc/floorplan.rst``).
+- ``tile-983``'s LEF differs from the release's in 54 pin positions on
+  the north and south edges, each moved by at most 0.384 um. The tile's
+  pin script keeps its M5 pins clear of the M5 straps, which stand closer
+  in the grade's grid.

@@ -7,6 +7,21 @@ levels has been frozen since commit 75532c8, and the sources of release 1.3
 are those of every later release, with ECO 1 applied as patches from
 ``eco/``.
 
+Release 1.4 (commit 2184ffa)
+----------------------------
+
+Release 1.4 is release 1.3 with ECO 1, the ``FIRST_DROP`` register at
+0x1C, applied as patches from ``eco/`` and as a scripted stage on the
+released top's routed database (``runs/eco1.rst``). The top handed off is
+the ECO's. In the project's folder at commit 4eb7d60 with an empty
+``build/``, ``make signoff`` took 2,938 s and ``make release`` 2,651 s::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF PASS fabric-eco1: 31 passed; not applicable: antenna, rebuilt, record
+
+The release bars passed for all three, and every own check on both tops.
+
 Release 1.3 (commit 44b8627)
 ----------------------------
 

@@ -103,7 +103,13 @@ hold at FF, flow                       +6.5 ps       +4.8 ps
 =====================================  ============  ============
 
 Global route ends with one edge one track over its adjusted capacity,
-with free tracks, and detailed routing is clean.
+with free tracks, and detailed routing is clean. The tile's pin script
+keeps its M5 pins clear of the M5 straps, so 54 of the pins on the north
+and south edges (frame data, region identifier, some links, ``cfg_clk``)
+stand up to 0.384 um from where release 1.4 has them, on the same edges
+and layers. The power run gives 9.74 mW on the virus at TT, and the IR
+run 1.45 mV (VDD) and 1.38 mV (VSS) at the worst node, with no window
+above 2.10 mV and no clock cell above the grade's threshold.
 
 Not checked
 -----------
