@@ -357,7 +357,10 @@ way before its runs. Its covers have not run yet.
        setup term derived again from the grade's slack
        (:doc:`floorplan`). Both grids change for the grade.
      - The hot-spot check and the IR maps of ``tile-983`` and
-       ``fabric-983`` at the grade's virus power. Result: open.
+       ``fabric-983`` at the grade's virus power. Result: pass in
+       ``make signoff`` at commit dc1487c. No hot window or clock cell at
+       either level; the tile's worst node is 1.45 mV at 9.74 mW, and the
+       worst tile at the top 6.65 mV against the grade's 7.00 mV.
    * - G2
      - Release 1.4 fills 57.68% of the tile's core against the floorplan
        check's 58% ceiling, which leaves about 19 um2. At release 1.1's
@@ -370,7 +373,9 @@ way before its runs. Its covers have not run yet.
        beyond the budget is a floorplan change, derived and reviewed
        before its runs.
      - The floorplan check of ``tile-983`` in CI and in the whole
-       sign-off, and the grade's run records. Result: open.
+       sign-off, and the grade's run records. Result: pass at 58.49%
+       against the grade's ceiling of 59.3% (row G4), in ``make signoff``
+       at commit dc1487c; ``runs/tile-983.rst``.
    * - G3
      - The link budget compared the 742.37 ps driving side with the
        pre-layout estimate of 820 ps (a 78 ps gap), and the text asked
@@ -382,7 +387,8 @@ way before its runs. Its covers have not run yet.
        the three-attempt rule judges a miss against that.
      - The correlation record (``runs/timing-correlation.rst``) and the
        first trial at the grade (``runs/tile-983.rst``), which list the
-       worst paths with their release 1.4 and grade slacks. Result: open.
+       worst paths with their release 1.4 and grade slacks. Result: both
+       written; the tile closed at +27.9 ps in sign-off.
    * - G4
      - The tile's M5 straps at 3.0 um (from 4.5) clear its hot windows but
        fill 58.35% to 58.83% of the core, so the grade's floorplan check
@@ -395,7 +401,8 @@ way before its runs. Its covers have not run yet.
      - The ceiling is derived from the release's 58%, the measured cost
        and the larger spread: 59.3%, 5.3 points of growth, stated as the
        grade's own rule with its reason (:doc:`floorplan`).
-     - The floorplan check of ``tile-983``. Result: open.
+     - The floorplan check of ``tile-983``. Result: pass at 58.49% in
+       ``make signoff`` at commit dc1487c.
    * - G5
      - The extra fill with the denser straps has no shown cause: the
        narrower 3.0 um straps block less of M5 than the 4.0 um ones and
@@ -415,7 +422,7 @@ way before its runs. Its covers have not run yet.
        insertion (1.00%, 7.0 mV at the top), which gives a budget of about
        10.2 mW a tile, and the tile's own sign-off run gives its power.
      - The hot-spot check of ``fabric-983`` on the grade's tile. Result:
-       open.
+       pass; the worst tile, 6.65 mV at 9.74 mW a tile, against 7.00 mV.
    * - G7
      - Area recovery of unused setup was not tried at the 3.0 um grid
        before the ceiling was raised: going from +35 to +21 ps would give
@@ -423,7 +430,8 @@ way before its runs. Its covers have not run yet.
      - minor
      - The routed ECO keeps the highest recovery that the repair keeps,
        then sizes up to 15 ps on the routed wires (``runs/tile-983.rst``).
-     - The grade's run record. Result: open.
+     - The grade's run record. Result: the recovery was kept at 18 ps,
+       gave back 0.3 points, and the tile ends at +27.9 ps in sign-off.
 
 Rows G4 to G7 come from a review of the tile's floorplan change, held
 after the grid study and before the grade's sign-off runs.

@@ -344,8 +344,12 @@ of the chip with the same wiring. The grade reads the same bump map,
 its supply straps from the grade's own DEF and LEF. The tile keeps its
 outline, pin sides and layers.
 
-The grade is not signed off yet. Integrate it only from a commit at which
-both ``tile-983`` and ``fabric-983`` pass sign-off.
+Both ``tile-983`` and ``fabric-983`` pass sign-off, with the release bars,
+at release 1.5 (``README.md``). The tile's pins stay on their edges and
+layers, and 54 of the M5 pins on the north and south edges stand up to
+0.384 um from where release 1.4 has them, clear of the grade's denser M5
+straps. The top routes to them itself, so nothing changes at the top's
+pins.
 
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
@@ -418,12 +422,21 @@ Power of the grade
 ~~~~~~~~~~~~~~~~~~
 
 The power virus is the same configuration and the same loader file. The
-grade's virus power and its IR drop are those of the virus run at the
-grade's clock in the grade's sign-off runs, and ``ir/figures.txt`` of its
-hand-off gives them with the runs that made them. They are not in this
-document yet. Release 1.4's figures do not carry over, because the
-dynamic power grows with the clock, 983.04 / 860.16 times at the same
-activity, and the grade's extra cells add their own.
+grade's virus power and its IR drop come from the virus run at the grade's
+clock in the grade's sign-off runs of ``make signoff`` at commit dc1487c,
+at TT, and ``ir/figures.txt`` of its hand-off gives them with the runs that
+made them:
+
+=========  ============  ==========  ==========  ================================
+Level      Power         VDD drop    VSS drop    Summed at 1.25 times, of 3%
+=========  ============  ==========  ==========  ================================
+tile       9.74 mW       0.207%      0.197%
+fabric     84.44 mW      0.484%      0.474%      0.864% (VDD), 0.840% (VSS)
+=========  ============  ==========  ==========  ================================
+
+Release 1.4's figures do not carry over, because the dynamic power grows
+with the clock, 983.04 / 860.16 times at the same activity, and the
+grade's tile carries more cells and SLVT.
 
 Configurations
 ~~~~~~~~~~~~~~

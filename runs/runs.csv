@@ -32,3 +32,8 @@ tile983-trial1,tile,80,983.04 MHz grade: release flow with synthesis at the grad
 tile983-frozen,tile,80,983.04 MHz grade: frozen outline; synthesis at the grade; routed recovery taken back,24.3,0,see runs record,6.4 (FF),GR within free tracks,0,6390 die; 58.66% routed,working tree of cedd7cc,tile-983.rst
 tile983-m5-40,tile,80,983.04 MHz grade: synthesis at the release's target; M5 4.0 um; recovery kept; sign-off timing +21.9 setup +5.5 hold; 5 hot windows at 9.31 mW,11.6,0,see runs record,6.3 (FF),GR within free tracks,0,6390 die; 57.59% routed; SLVT 7.4%,working tree of cedd7cc,tile-983.rst
 tile983-m5-30,tile,80,983.04 MHz grade: M5 3.0 um; recovery at the highest margin kept and a second sizing; sign-off timing +27.9 setup +4.7 hold; no hot window at 9.74 mW,15.7,0,360.6,4.8 (FF),GR one edge within free tracks,0,6390 die; 58.49% routed; SLVT 5.5%,8ee597f,tile-983.rst
+r15-tile,tile,80,release 1.5: clean-clone make signoff PASS; tile unchanged,36.9 (sign-off; both clocks),0,see fabric_clk,5.4 (sign-off),GR one edge within free tracks,0,6390 die; 57.68% routed,dc1487c,signoff-runs.rst
+r15-fabric,fabric,80,release 1.5: clean-clone make signoff PASS; released top unchanged,35.2 (sign-off; both clocks),0,see fabric_clk,16.0 (sign-off),none,0,68229 die; SLVT 3.8%,dc1487c,signoff-runs.rst
+r15-fabric-eco1,fabric,80,release 1.5: clean-clone make signoff PASS; ECO 1 unchanged,30.9 (sign-off; both clocks),0,see fabric_clk,16.6 (sign-off),incremental route clean,0,68229 die; SLVT 4.1%,dc1487c,signoff-runs.rst
+r15-tile-983,tile,80,release 1.5: 983.04 MHz grade; clean-clone make signoff PASS,27.9 (sign-off; both clocks),0,see fabric_clk,4.7 (sign-off),GR one edge within free tracks,0,6390 die; 58.49% routed; SLVT 5.5%,dc1487c,tile-983.rst
+r15-fabric-983,fabric,80,release 1.5: 983.04 MHz grade over eight tile-983; clean-clone make signoff PASS; frozen slot 0 changes,30.9 (sign-off; both clocks),0,see fabric_clk,16.8 (sign-off),none,0,68229 die; SLVT 3.8%,dc1487c,fabric-983.rst

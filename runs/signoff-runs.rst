@@ -483,3 +483,50 @@ the fabric, IR drop summed at 1.25 times the power 0.906% (VDD) and 0.944%
 20 of 20, the top's 29 of 30 and 20 of 20 (survivor 8, the register decode
 that ``doc/design_review.rst`` lists). ``runs/signoff.csv`` was written
 again by ``--record`` with the same values.
+
+Release 1.5: both grades from a clean clone
+-------------------------------------------
+
+``make signoff`` ran in a clean clone of commit dc1487c with an empty
+``build/``, in 5,273 s. It rebuilt the tile and the released top from
+synthesis, applied ECO 1, ran the failure tests of ECO 1's patch and
+repair, laid out the 983.04 MHz grade's tile and top from synthesis, and
+ran the whole sign-off of all five configurations and every own check on
+the three tops::
+
+    SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+    SIGNOFF PASS fabric-eco1: 30 passed; not applicable: lock, antenna, rebuilt, record
+    SIGNOFF PASS tile-983: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric-983: 30 passed; not applicable: lock, antenna, rebuilt, record
+    own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, check-targets, ir-maps, ir-budget, hot-spots
+    own: pass  on the ECO's top and at 983.04 MHz: the same checks
+
+The clone stands outside the project's folder, so sign-off found no
+locked files to compare and judged ``lock`` not applicable; ``signoff
+lock`` in the project's folder passes. The three configurations of release
+1.4 gave the figures of ``runs/signoff.csv`` unchanged, and ``--record``
+added the grade's rows.
+
+==============================  ============  ============  ============  ============
+Figure                          tile          tile-983      fabric-eco1   fabric-983
+==============================  ============  ============  ============  ============
+setup, worst, SS                +36.9 ps      +27.9 ps      +30.9 ps      +30.9 ps
+hold, worst, FF                 +5.4 ps       +4.7 ps       +16.6 ps      +16.8 ps
+virus power, TT                 7.96 mW       9.74 mW       69.64 mW      84.44 mW
+drop, VDD / VSS                 0.272 /       0.207 /       0.452 /       0.484 /
+                                0.260%        0.197%        0.495%        0.474%
+summed at 1.25 times, VDD/VSS                               0.906 /       0.864 /
+                                                            0.944%        0.840%
+worst swap acknowledge          18.92         19.66         18.92         21.63 cycles
+mutants, all / control          30 / 20       30 / 20       30 / 20       30 / 20
+==============================  ============  ============  ============  ============
+
+The grade's top keeps release 1.4's ports, pins, pin order and outline
+(``frozen``: 0 changes in each). Its worst setup at SS, +30.9 ps, is a
+``cfg_clk`` path; ``fabric_clk`` keeps +35.1 ps in the flat timing at the
+top. Flat timing of the grade reads +15.9 ps of setup and +4.8 ps of hold
+inside a tile. No window or clock cell is a hot spot at either level of
+either grade; the grade's worst tile at the top stands at 6.65 mV against
+its threshold of 7.00 mV. CI on another clean clone of dc1487c with an
+empty ``HOME``, beside ``make signoff``: 33 passed, 0 failed in 813 s.
