@@ -7,6 +7,17 @@ levels has been frozen since commit 75532c8, and the sources of release 1.3
 are those of every later release, with ECO 1 applied as patches from
 ``eco/``.
 
+Release 1.5
+-----------
+
+Release 1.5 adds the 983.04 MHz speed grade (``tile-983``, ``fabric-983``)
+beside release 1.4, whose sources, flow and figures are unchanged, and
+closes the findings of release 1.4's review. On a clean clone of commit
+dc1487c with an empty ``build/``, ``make signoff`` took 88 minutes and
+``make release`` 73 minutes, and every configuration passed both
+(``runs/signoff-runs.rst``). The release commit is the one whose README
+names release 1.5.
+
 Release 1.4 (commit 2184ffa)
 ----------------------------
 
