@@ -60,7 +60,8 @@ ran the release bars in 73 minutes:
     SIGNOFF PASS tile-983 (--release): 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS fabric-983 (--release): 31 passed; not applicable: lock, antenna, rebuilt
 
-The clone stands outside the project's folder, where sign-off cannot see
+`make handoff` then wrote both grades' views, 66 files with their checksum
+manifest. The clone stands outside the project's folder, where sign-off cannot see
 the locked files, so its `lock` check had nothing to judge there;
 `signoff lock` in the project's folder passes. `signoff/pending` is empty.
 
