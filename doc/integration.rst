@@ -345,11 +345,22 @@ its supply straps from the grade's own DEF and LEF. The tile keeps its
 outline, pin sides and layers.
 
 Both ``tile-983`` and ``fabric-983`` pass sign-off, with the release bars,
-at release 1.5 (``README.md``). The tile's pins stay on their edges and
-layers, and 54 of the M5 pins on the north and south edges stand up to
-0.384 um from where release 1.4 has them, clear of the grade's denser M5
-straps. The top routes to them itself, so nothing changes at the top's
-pins.
+at release 1.5 (``README.md``).
+
+Only the top's pins are shared between the grades. The top is the block
+that the chip places, and ``fabric-983``'s ``frozen`` check holds each of
+its ports, pin shapes, the pin order and the outline to release 1.4's
+routed top. The tile's pins are not shared. The tile keeps its outline,
+pin sides and layers, but its pin script keeps every M5 pin clear of the
+M5 straps, and the grade's straps stand 3.0 um apart where release 1.4's
+stand 4.5 um apart. So 54 of the M5 pins on the north and south edges
+(frame data, region identifier, some links and ``cfg_clk``) stand up to
+0.384 um from where release 1.4's tile has them. The top of each grade is
+routed to its own tile, so nothing changes at the top's pins. A user who
+takes the tile on its own must take its LEF, timing views and GDS from
+the same grade, because the grade's tile cannot replace release 1.4's tile
+under a top routed to release 1.4's LEF, or the reverse: the wires would
+end beside the moved pins.
 
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
@@ -362,8 +373,9 @@ name holds a different layout in each.
 ====================================  =================================================  ======================================
 View                                  Files in ``build/handoff/grade983/``               Use
 ====================================  =================================================  ======================================
-LEF abstract                          ``tile/efpga_tile.lef``,                           the same outline and pins as
-                                      ``fabric/efpga_fabric.lef``                        release 1.4's
+LEF abstract                          ``tile/efpga_tile.lef``,                           the top's: the same outline and
+                                      ``fabric/efpga_fabric.lef``                        pins as release 1.4's; the tile's:
+                                                                                         the same outline, 54 M5 pins moved
 Liberty, slow, typical, fast          ``fabric/efpga_fabric_slow.lib`` and so on, and    chip-level timing and synthesis at
                                       the tile's in ``tile/``                            the grade's clock
 SPEF, each corner                     ``fabric/efpga_fabric_slow.spef`` and so on, and   flat timing with the netlists
