@@ -74,6 +74,43 @@ A first derivation asked for 59%, and its review (G4 in
 ``doc/design_review.rst``) showed that figure to be fitted to the worst
 run; 59.3% adds the measured spread between runs.
 
+Routed recovery
+---------------
+
+The routed ECO gives back size and threshold with ``repair_timing
+-recover_power 100`` at a setup margin. The repair times its moves and its
+result on one timer: the extraction of the routed wires that the stage
+made before it, with each net of a changed cell kept on its old extracted
+wires. The incremental global route and the estimate model play no part.
+On release 1.5's routed grade tile, ``make recovery-probe-tile-983``
+(``scripts/recovery_probe.tcl``) at a margin of 26 ps gave the same rows
+to the last digit with and without ``global_route -start_incremental`` and
+with either estimate model::
+
+    3f |       0 |    2525 |        0 |      0 |     0 |    -0.6% |   21.077 |      -27.3 |     14 | g_cluster\[3\].u_cluster.g_lut\[6\].u_lut.flop_q$_DFF_P_/D
+    [INFO RSZ-9930] The repair is taken back (WNS 21.077, TNS -27.3, area -0.6%): it saved no area, or it cost slack.
+
+The landing below the margin is made inside the repair, by its finishing
+step (row ``3f``), which sizes 2,200 to 2,600 cells at once. Each move is
+judged against the slack that the step started from, so the paths through
+several sized cells lose the sum of their moves. Starting from +28.1 ps,
+the step landed 0.1 to 6.6 ps below margins of 30 to 19 ps, and the
+repair took each result back whole, as it must when its own timer shows
+less than the margin. At 18 ps it landed at +18.10 ps and was kept
+(+18.09 ps at the row ``final``). The cause is in the repair's step and
+not in the project's scripts, so the flow keeps trying its margins from 30
+ps down (``ECO_RECOVER_SETUP``). ``-skip_last_gasp`` still ran the step
+(+22.85 ps at 26 ps), and ``-few_cells`` recovered nothing.
+
+The slack that the kept recovery leaves is then lost on new wires. The
+stage routes again every net of a changed cell (6,696 nets), and setup fell
+from +18.09 to -0.2 ps, which the second sizing brought back to +15.7 ps.
+Keeping the wires of the 1,893 cells whose sizes changed only their
+threshold, whose pins are the same shapes in the kit's LEFs, routed 2,054
+nets and gave -5.4 ps, so the stage still routes all of them. These
+figures come from a copy of ``flow/tile/eco.tcl`` run on the same routed
+tile, whose result was not written.
+
 Result
 ------
 
@@ -116,5 +153,5 @@ Not checked
 
 Three early layouts of the grid and area study were rebuilt by a check
 run that named the release's constraints, and their figures were left out
-of this record. The recovery's landing point below its margin was read
-from the repair's log, not explained.
+of this record. The copy of ``flow/tile/eco.tcl`` that kept the wires of
+threshold swaps is not committed.
