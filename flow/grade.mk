@@ -18,10 +18,9 @@ synth-tile-983 place-tile-983 detail-place-tile-983 cts-tile-983 global-route-ti
 	$(MAKE) --no-print-directory $(@:-983=) $(TILE_983_VARS)
 
 # Probe of the routed recovery on the grade's routed tile: one margin, with
-# the estimate model and the incremental route as given. It writes nothing
+# the incremental route as given. It writes nothing
 # but its log (runs/tile-983.rst).
 PROBE_MARGIN ?= 26
-PROBE_MODEL ?=
 PROBE_INCREMENTAL ?= 1
 PROBE_ARGS ?=
 
@@ -29,5 +28,5 @@ PROBE_ARGS ?=
 recovery-probe-tile-983:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/tile/config_983.mk $(ORFS_TOOL_VARS) \
 	  DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=scripts/recovery_probe.tcl RUN_LOG_NAME_STEM=recovery_probe \
-	  PROBE_MARGIN=$(PROBE_MARGIN) PROBE_MODEL='$(PROBE_MODEL)' PROBE_INCREMENTAL=$(PROBE_INCREMENTAL) PROBE_ARGS='$(PROBE_ARGS)' \
-	  | grep -E '^ +(3f|final) |RSZ-9930|recovery probe:'
+	  PROBE_MARGIN=$(PROBE_MARGIN) PROBE_INCREMENTAL=$(PROBE_INCREMENTAL) PROBE_ARGS='$(PROBE_ARGS)' \
+	  | grep -E '^ +(3f|final) |recovery probe:'

@@ -81,14 +81,13 @@ The routed ECO gives back size and threshold with ``repair_timing
 -recover_power 100`` at a setup margin. The repair times its moves and its
 result on one timer: the extraction of the routed wires that the stage
 made before it, with each net of a changed cell kept on its old extracted
-wires. The incremental global route and the estimate model play no part.
-On release 1.5's routed grade tile, ``make recovery-probe-tile-983``
-(``scripts/recovery_probe.tcl``) at a margin of 26 ps gave the same rows
-to the last digit with and without ``global_route -start_incremental`` and
-with either estimate model::
-
-    3f |       0 |    2525 |        0 |      0 |     0 |    -0.6% |   21.077 |      -27.3 |     14 | g_cluster\[3\].u_cluster.g_lut\[6\].u_lut.flop_q$_DFF_P_/D
-    [INFO RSZ-9930] The repair is taken back (WNS 21.077, TNS -27.3, area -0.6%): it saved no area, or it cost slack.
+wires. The incremental global route plays no part. On release 1.5's
+routed grade tile, ``make recovery-probe-tile-983``
+(``scripts/recovery_probe.tcl``) at a margin of 26 ps gave the same table
+to the last digit with and without ``global_route -start_incremental``,
+and with the estimates made with and without the extraction rules. Its
+finishing step sized 2,525 cells and landed at +21.08 ps, and the repair
+was taken back (the log lines are in ``tools/logs/recovery_probe.txt``).
 
 The landing below the margin is made inside the repair, by its finishing
 step (row ``3f``), which sizes 2,200 to 2,600 cells at once. Each move is
@@ -99,8 +98,9 @@ repair took each result back whole, as it must when its own timer shows
 less than the margin. At 18 ps it landed at +18.10 ps and was kept
 (+18.09 ps at the row ``final``). The cause is in the repair's step and
 not in the project's scripts, so the flow keeps trying its margins from 30
-ps down (``ECO_RECOVER_SETUP``). ``-skip_last_gasp`` still ran the step
-(+22.85 ps at 26 ps), and ``-few_cells`` recovered nothing.
+ps down (``ECO_RECOVER_SETUP``). Leaving out the repair's last-gasp moves
+still ran the step (+22.85 ps at 26 ps), and limiting the repair to steps
+of a few cells recovered nothing.
 
 The slack that the kept recovery leaves is then lost on new wires. The
 stage routes again every net of a changed cell (6,696 nets), and setup fell

@@ -18,10 +18,7 @@ proc cell_area {} {
   return [expr {$total / 1e6}]
 }
 
-# Set the estimate model and the incremental route as the probe asks
-if {$::env(PROBE_MODEL) ne ""} {
-  set_estimate_model $::env(PROBE_MODEL)
-}
+# Start the incremental route if the probe asks
 if {$::env(PROBE_INCREMENTAL)} {
   global_route -start_incremental
 }
@@ -33,5 +30,5 @@ repair_timing -recover_power 100 -setup_margin $::env(PROBE_MARGIN) -hold_margin
 set after [worst_slack -max]
 set kept [cell_area]
 stage_parasitics
-puts [format "recovery probe: model '%s', incremental %s, margin %s ps, options '%s': area %.3f -> %.3f um2, setup %.2f -> %.2f ps on the repair's timer, %.2f ps extracted again" \
-  $::env(PROBE_MODEL) $::env(PROBE_INCREMENTAL) $::env(PROBE_MARGIN) $::env(PROBE_ARGS) $area $kept $before $after [worst_slack -max]]
+puts [format "recovery probe: incremental %s, margin %s ps, options '%s': area %.3f -> %.3f um2, setup %.2f -> %.2f ps on the repair's timer, %.2f ps extracted again" \
+  $::env(PROBE_INCREMENTAL) $::env(PROBE_MARGIN) $::env(PROBE_ARGS) $area $kept $before $after [worst_slack -max]]
