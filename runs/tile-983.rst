@@ -46,9 +46,9 @@ the logs:
   only on the paths that need it.
 - The routed ECO's area and power recovery was never kept. It sizes about
   2,100 cells in one last step, lands a few ps below its margin, and is
-  then taken back whole (``The repair is taken back (WNS 8.460, TNS -3.5,
-  area -0.6%)``). Probes of one routed layout at margins from 2 to 30 ps
-  were all taken back but one.
+  then taken back whole (one such try left +8.46 ps and saved 0.6% of the
+  area). Probes of one routed layout at margins from 2 to 30 ps were all
+  taken back but one (see "Routed recovery" below).
 
 Synthesis therefore maps the grade's tile against the release's
 constraints, and layout closes the grade from that netlist (its
