@@ -288,6 +288,9 @@ include flow/handoff.mk
 include flow/grade.mk
 include flow/fabric/grade.mk
 
+# Spare cells of the grade
+include scripts/spares.mk
+
 # ECO 1 on the released top
 include eco/eco1.mk
 

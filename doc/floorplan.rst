@@ -343,3 +343,158 @@ and feeds the clock gates of the planes and the ungated registers. The
 top's tree balances its own registers to the tile's clock-pin latency as
 the tile's timing view gives it, so that paths between the top and the
 tiles see little skew.
+
+Spare cells
+-----------
+
+The 983.04 MHz grade carries spare cells at both levels, so that a later
+fix to either layout changes the metal masks only. Release 1.4's layouts
+have none. The spares are added in the hook after the first global
+placement, ahead of the scan stitch, so that the spare flops join the
+chains and the scan-enable tree like every other flop. From then on every
+spare keeps its site, its master and its orientation to the final layout.
+
+Each spare instance is named ``spare<NN>_<kind>_<i>``, with the cluster
+number NN in two digits from 00, the kind and an index from 0 (for example
+``spare03_nand2_1``). The tie nets of a cluster are ``spare<NN>_tie_lo``
+and ``spare<NN>_tie_hi``. To use a gate in an ECO, you take it off the tie
+nets, connect its inputs and its output, and leave the rest of the cluster
+tied.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+A cluster holds twelve gates and flops and the two tie cells that hold
+their inputs. Every cell is LVT at the smallest size that the layout may
+use, since the xp and x1p sizes are barred.
+
+=======  ===========================  =====  ==========
+Kind     Cell                         Count  Area, um2
+=======  ===========================  =====  ==========
+nand2    ``NAND2x1_ASAP7_75t_L``      2      0.175
+nor2     ``NOR2x1_ASAP7_75t_L``       2      0.175
+inv      ``INVx1_ASAP7_75t_L``        2      0.087
+aoi22    ``AOI22x1_ASAP7_75t_L``      1      0.146
+oai21    ``OAI21x1_ASAP7_75t_L``      1      0.117
+ao21     ``AO21x1_ASAP7_75t_L``       1      0.087
+xor2     ``XOR2x1_ASAP7_75t_L``       1      0.175
+buf      ``BUFx2_ASAP7_75t_L``        1      0.073
+flop     ``SDFHx1_ASAP7_75t_L``       1      0.365
+tielo    ``TIELOx1_ASAP7_75t_L``      1      0.044
+tiehi    ``TIEHIx1_ASAP7_75t_L``      1      0.044
+total                                 14     1.487
+=======  ===========================  =====  ==========
+
+The inputs of the NOR2, OAI21, INV and BUF cells are tied high and those
+of the other gates low, so that both tie cells have loads and every output
+holds a level. Outputs are left open. Gates and tie cells are placed FIRM
+and marked dont_touch, which holds them against repair and detailed
+placement. The flop is placed FIRM but not marked dont_touch, because the
+clock tree builder must move its clock pin to a leaf and the scan reorder
+after the tree reconnects its scan pins. Its D is tied low and its SE is on
+``scan_en``. It takes the clock of the scan flops that stand nearest the
+cluster, from the clock port's net ahead of any clock gate, so the stitch
+puts it into that clock's chains.
+
+Checking the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_spares.tcl`` holds a placed layout of either level to its
+plan. For the grade's tile, run ``make check-spares-tile-983``, with
+``TILE_STAGE`` naming the stage as for the floorplan check (``3_place`` by
+default). The check prints a ``check_spares: pass`` or
+``check_spares: FAIL`` line for each item, and exits 1 on any miss and on a
+layout or setting that it cannot read. It checks that:
+
+* every spare name gives a planned cluster, and every cluster holds the
+  planned count of each kind
+* every master is of its kind, LVT and not barred
+* each tie cell drives its own cluster's tie net
+* every gate has its inputs on its cluster's tie nets and its output open,
+  or has its output connected, when it is listed as used
+* gates and tie cells are FIRM and dont_touch, and flops FIRM and not
+  dont_touch
+* every spare flop is clocked from a port, has D and SE connected, and lies
+  on a chain that runs back to a ``scan_in`` port
+* every spare cell stands on a row's sites in the row's orientation, on no
+  fixed cell and on no other spare
+* every placed standard cell with a signal pin in the level's area lies
+  within the level's bound of the nearest cluster's centre
+
+A cluster's centre is the mean of its cells' centres, and distances are
+straight lines from a cell's centre. The check reads its plan from these
+variables:
+
+==================  ============================================  ==========
+Variable            Meaning                                       Tile
+==================  ============================================  ==========
+``SPARE_LEVEL``     name of the level in the messages             ``tile``
+``SPARE_AREA``      ``core`` for every placed standard cell of    ``core``
+                    the core, ``outside_blocks`` for every one
+                    outside the block instances
+``SPARE_BOUND``     bound in um                                   20
+``SPARE_CLUSTERS``  number of clusters, from 00                   8
+``SPARE_MIX``       kind and count of each cell of a cluster      the table
+                                                                  above
+``SPARE_NO_FLOP``   clusters planned without the flop             none
+==================  ============================================  ==========
+
+``make test-check-spares-983`` runs the check on the placed tile with
+cluster 05 removed (``tests/cases/spares_cluster_removed.tcl``), and
+passes only when the check fails on the distance bound.
+
+Tile
+~~~~
+
+The placement guides cut the tile's core into four column strips, one for
+each logic cluster with its columns of both planes, and the switch
+network's band cuts each strip into a south and a north half (see
+Placement). A fix is cheapest with a spare in the same strip and half as
+the logic it changes, because its new wires then neither cross the band of
+channel wires nor run through another column's bit lines. A cluster at the
+centre of each of these eight rectangles reaches every point of it within
+half the rectangle's diagonal. With the core 98.982 um wide (W) and
+61.020 um tall (H)::
+
+    bound = 1/2 x sqrt((W / 4)^2 + (H / 2)^2)
+          = 1/2 x sqrt(24.75^2 + 30.51^2) = 19.64 um
+
+The tile's bound is therefore 20 um, and the cluster count follows from it.
+Of the grids over the core, four columns by two rows is the smallest that
+holds 20 um:
+
+=======  ========  ==================  ===============
+Grid     Clusters  Rectangle, um       Half diagonal
+=======  ========  ==================  ===============
+2 x 2    4         49.49 x 30.51       29.07 um
+3 x 2    6         32.99 x 30.51       22.47 um
+4 x 2    8         24.75 x 30.51       19.64 um
+5 x 2    10        19.80 x 30.51       18.18 um
+4 x 3    12        24.75 x 20.34       16.02 um
+=======  ========  ==================  ===============
+
+The grid and the bound are ``SPARE_GRID`` and ``SPARE_BOUND`` in
+``flow/tile/config_983.mk``, whose ``POST_GLOBAL_PLACE_SKIP_IO_TCL``
+(``flow/spares/tile_place_hook.tcl``) runs the first global placement,
+``flow/spares/tile_spares.tcl`` and then the scan stitch.
+``tile_spares.tcl`` starts each cluster at the centre of its rectangle and
+moves it toward the nearest of the fixed logic that a fix is most likely to
+touch: the planes' write enables (the slot clock gates and the decode cells
+that drive their enables), the frame index and valid registers, and the
+swap control registers. It moves a cluster only as far as every corner of
+its rectangle stays within the bound less one row (0.27 um), which is kept
+for the spread of the cells about their target. The half diagonal leaves
+0.36 um of the bound, so a cluster moves by at most 0.14 um and stands, in
+effect, at the centre of its rectangle. The fixed logic belongs to no
+placement guide, so it stands in the bands along the edges and across the
+middle, at least 12 um above or below the nearest centre. No cluster stands
+on it, and it lies within the bound of a cluster like every other cell of
+the core.
+
+The script then places the cells, largest first, each on the free sites of
+a core row nearest the cluster's target, in the row's orientation and clear
+of taps, blockages and the spares placed before it. It stops with an error
+if a cluster's own centre leaves a corner of its rectangle beyond the
+bound. Eight clusters of 14 cells take 11.90 um2, which is 0.20% of the
+core's 6,039.9 um2, so the spares alone add 0.20 points to the routed
+cells' share of the core.

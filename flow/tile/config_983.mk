@@ -35,3 +35,12 @@ export ECO_SETUP_LEAST   = 15
 # release allows 58%, for the M5 straps of the grade's grid
 # (doc/floorplan.rst)
 export TILE_UTILISATION_CEILING = 59.3
+
+# Spare cells: eight clusters in a 4 x 2 grid over the core, so that every
+# cell of the core stands within 20 um of one (doc/floorplan.rst). They are
+# added after the first global placement, ahead of the scan stitch.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/spares/tile_place_hook.tcl
+export SPARE_GRID     = 4 2
+export SPARE_CLUSTERS = 8
+export SPARE_BOUND    = 20
+export SPARE_MIX      = nand2 2 nor2 2 inv 2 aoi22 1 oai21 1 ao21 1 xor2 1 buf 1 flop 1 tielo 1 tiehi 1

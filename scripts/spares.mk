@@ -1,0 +1,23 @@
+# Spare cells of the tile
+
+.PHONY: check-spares-tile test-check-spares check-spares-tile-983 test-check-spares-983
+
+# Place the grade's tile again when its spare scripts change
+ifeq ($(TILE_CONFIG),flow/tile/config_983.mk)
+$(TILE_STAMPS)/place: flow/spares/tile_place_hook.tcl flow/spares/tile_spares.tcl
+endif
+
+# Clusters held to the plan and the distance bound of the tile's config. CI
+# checks the global placement with TILE_STAGE=3_3_place_gp.
+check-spares-tile: $(TILE_RESULTS)/$(TILE_STAGE).odb
+	$(TILE_FLOW) run RUN_SCRIPT=scripts/check_spares.tcl CHECK_ODB=$< SPARE_LEVEL=tile SPARE_AREA=core \
+	  RUN_LOG_NAME_STEM=check_spares
+
+# The check must fail on a tile with one cluster removed
+test-check-spares: $(TILE_RESULTS)/$(TILE_STAGE).odb
+	scripts/expect_failure.sh 'FAIL  tile cells within 20 um of a cluster centre' \
+	  $(TILE_FLOW) run RUN_SCRIPT=scripts/check_spares.tcl CHECK_ODB=$< SPARE_LEVEL=tile SPARE_AREA=core \
+	  CHECK_EDIT=tests/cases/spares_cluster_removed.tcl RUN_LOG_NAME_STEM=check_spares_bad
+
+check-spares-tile-983 test-check-spares-983:
+	$(MAKE) --no-print-directory $(@:-983=) $(TILE_983_VARS)
