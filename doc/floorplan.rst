@@ -498,3 +498,100 @@ if a cluster's own centre leaves a corner of its rectangle beyond the
 bound. Eight clusters of 14 cells take 11.90 um2, which is 0.20% of the
 core's 6,039.9 um2, so the spares alone add 0.20 points to the routed
 cells' share of the core.
+
+Top level
+~~~~~~~~~
+
+The top's cells stand in long, narrow areas around the tiles, so its bound
+follows from their widths and from the tile column pitch of 111.0 um, not
+from the cell area. Where clusters stand on the middle line of an area
+``w`` wide, ``p`` apart, the farthest row is sqrt((p/2)^2 + (w/2)^2) from
+one. The spine and the north strip carry logic at every tile column. With a
+cluster beside each column's sequencers and one where each channel crosses
+the spine, clusters stand half a column pitch (55.5 um) apart, and the
+farthest row of the spine is::
+
+    sqrt(27.8^2 + 3.8^2) = 28.0 um
+
+The top's bound is therefore 30 um, which leaves 2 um for the spread of a
+cluster's own cells. In the west strip it asks for clusters at most
+2 x sqrt(30^2 - 14.5^2) = 52.5 um apart. A channel segment between the
+spine and an edge band is about 65 um long, and its middle stands 33.4 um
+from the crossings, so each segment needs a cluster of its own. The bands
+along the south and east edges are neither strip nor channel, but repair
+places repeaters there (97 and 127 cells on release 1.5's grade), so the
+bound holds there as well. The count then follows:
+
+==============  ===========================  ========  ==========
+Area            Rows, um                     Clusters  With flop
+==============  ===========================  ========  ==========
+west strip      29.0 wide, 146.3 high        6         6
+spine           7.6 high, 436 long           9         4
+north strip     7.0 high, 436 long           8         8
+south band      1.1 high, 436 long           8         0
+channels        7.8 wide, 146.3 high, three  6         0
+east band       1.0 wide, 146.3 high         2         0
+total                                        39        18
+==============  ===========================  ========  ==========
+
+``flow/spares/fabric_spares.tcl`` first puts clusters 00 to 07 at the
+centre of the logic that they serve: the read data register of the register
+port (``u_register_port.rdata_q``), the frame ingest registers, the CRC
+registers, the swap controller and the sequencers of each tile column. It
+then walks each area along its length in 1 um steps and tests the rows at
+both edges and in the middle. Where a stretch is out of reach, it adds a
+cluster at the stretch's centre, or one reach past its start if one cluster
+cannot cover it. The walk aims 1 um short of the bound, and the script stops
+with an error if any row is left beyond it. It lists every cluster with its
+place and flop clock in ``spare_cells.txt`` in the reports folder.
+
+Only the clusters in the west and north strips and beside the sequencers
+(00 to 09 and 15 to 22) hold a flop, because the top's registers stand
+there and a spare flop then joins a branch that the tree already has. Its
+clock is that of the anchor's flops, or else of the eight scan flops
+nearest the cluster. With a cfg_clk flop in the spine's other five clusters
+as well, the cfg_clk tree's mean insertion at SS rose from 385 to 428 ps
+and repair added 2,905 hold buffers instead of 1,983.
+
+The first global placement, where the clusters are made, has no pins and
+no port buffers, and the second one moves the west strip's logic about
+15 um north. In the final layout cluster 00 is the nearest cluster to bits
+0 to 19 and 29 of the read data register, 7.5 to 22.4 um away and 14.1 um
+from ``rdata_q[2]``. Cluster 09 is the nearest to the other bits, 16.5 to
+22.0 um away.
+
+The 18 clusters with a flop take 1.487 um2 each and the 21 without it
+1.123 um2, 50.3 um2 in all. That is 3.8% of the top's own cell area of
+1,324 um2 (taps excluded). The specification's estimate of about 30
+clusters and 36 um2 left out the bands, which take 10 of them.
+
+For the top, ``flow/fabric/config_983.mk`` sets ``SPARE_BOUND`` to 30,
+``SPARE_CLUSTERS`` to 39 and ``SPARE_NO_FLOP`` to clusters 10 to 14 and 23
+to 38, and ``make check-spares-fabric-983`` runs the check with
+``SPARE_LEVEL=top`` and ``SPARE_AREA=outside_blocks`` on the final top
+(``SPARES_FABRIC_DB`` names another stage). ``make
+test-check-spares-fabric-983`` passes only when the check fails on the
+distance bound with cluster 05 removed.
+
+These figures come from ``make fabric-983-final`` with the grade's settings
+over the views of release 1.5's grade tile, which has no spares:
+
+=================================  ===================  ===================
+Figure                             Release 1.5 grade    With spares
+=================================  ===================  ===================
+spare clusters, cells, area        none                 39, 525, 50.3 um2
+farthest cell from a cluster                            28.8 um
+top's scan flops                   876                  894
+fabric_clk setup at SS, routed     +35.1 ps             +28.0 ps
+hold at FF, routed                 +17.1 ps             +17.3 ps
+sign-off timing, setup / hold      +30.9 / +16.8 ps     +33.7 / +14.7 ps
+SLVT share                         3.8%                 23.4%
+router violations                  0                    0
+=================================  ===================  ===================
+
+The threshold recovery gives LVT back only where the routed top keeps
+35 ps of setup. The limiting class is again a tile link to a user I/O
+register (``u_tile_6/link_out_n[0]`` to ``user_out_q[48]``), which routed at
++28.0 ps, so most SLVT cells stayed. The layout with the five more spare
+flops routed at +48.5 ps and ended at 3.9% SLVT, so that class moves by
+about 20 ps between layouts that differ in a few cells.

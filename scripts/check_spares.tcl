@@ -342,9 +342,15 @@ if {[catch {
     foreach member $members {
       set inst [lindex $member 1]
       set box [$inst getBBox]
-      set row [lsearch -inline -integer -index 0 $rows [$box yMin]]
-      if {$row eq "" || [$box xMin] < [lindex $row 1] || [$box xMax] > [lindex $row 2]
-          || ([$box xMin] - [lindex $row 1]) % [lindex $row 3] || [$inst getOrient] ne [lindex $row 4]} {
+      # Take any row at the cell's height, as the top has several side by side
+      set on_sites 0
+      foreach row [lsearch -all -inline -integer -index 0 $rows [$box yMin]] {
+        if {[$box xMin] >= [lindex $row 1] && [$box xMax] <= [lindex $row 2]
+            && ([$box xMin] - [lindex $row 1]) % [lindex $row 3] == 0 && [$inst getOrient] eq [lindex $row 4]} {
+          set on_sites 1
+        }
+      }
+      if {!$on_sites} {
         lappend wrong "[$inst getName] off the sites"
         continue
       }
