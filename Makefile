@@ -294,6 +294,9 @@ include scripts/spares.mk
 # ECO 1 on the released top
 include eco/eco1.mk
 
+# ECO 2 on the grade's top
+include eco/eco2.mk
+
 include scripts/checks.mk
 include scripts/ci.mk
 include model/model.mk

@@ -224,8 +224,11 @@ Address  Name             Access  Contents
 =======  ===============  ======  =============================================
 0x00     ``PARAMS``       RO      ``[7:0]`` ``W``, ``[12:8]`` ``NSLOTS``, rest 0
 0x04     ``STATUS``       RO      ``[0]`` fabric domain in reset, ``[1]`` swap
-                                  handshake not yet closed, ``[15:8]`` drop
-                                  flags, rest 0
+                                  handshake not yet closed, ``[2]`` frame
+                                  dropped since the last read of
+                                  ``FIRST_DROP`` (after ECO 2, see
+                                  `Drop status`_), ``[15:8]`` drop flags,
+                                  rest 0
 0x08     ``SWAP``         WO      write ``[7:0]`` region mask: start a swap;
                                   reads return 0
 0x0C     ``DROP``         RW1C    ``[7:0]`` drop flags; write 1 to clear a flag
@@ -251,7 +254,8 @@ and saturate at 0xFFFFFFFF. The drop flags reset to 0.
 
 ``FIRST_DROP`` is added by ECO 1 in release 1.4. In releases 1.0 to 1.3,
 0x1C is not in the table, and every access to it completes with
-``reg_err`` = 1.
+``reg_err`` = 1. ``STATUS[2]`` is added by ECO 2 to the top of the
+983.04 MHz grade. Release 1.4 and the grade of release 1.5 read 0 there.
 
 First dropped frame
 ~~~~~~~~~~~~~~~~~~~
@@ -312,6 +316,18 @@ the first drop's position covers them. Reading ``FIRST_DROP`` while the
 stream is stopped keeps the count unambiguous, since the split above
 depends on the edge on which a frame was accepted.
 
+Drop status
+~~~~~~~~~~~
+
+``STATUS[2]`` is bit 31 of ``FIRST_DROP`` itself and has no state of its
+own. It is 1 while a frame dropped since the last read of ``FIRST_DROP``
+stands recorded. A read of ``STATUS`` clears nothing, so you can poll
+``STATUS`` for drops and keep the record for the resend. A read of
+``FIRST_DROP`` on edge R clears bit 2 with the rest of the register,
+unless a drop is checked on edge R. ``FIRST_DROP`` records that drop after
+the clear, so bit 2 is then 1 after the read. The configuration reset
+clears bit 2, and the fabric reset leaves it alone.
+
 Simultaneous events
 ~~~~~~~~~~~~~~~~~~~
 
@@ -342,6 +358,19 @@ Drop checked while ``cfg_rst_n`` is low   The drop is recorded. The internal
                                           reset then clears the register and
                                           the position count, and a read after
                                           the reset returns 0.
+Drop checked on a ``FIRST_DROP`` read     ``STATUS[2]`` is 1 after the edge,
+                                          because the drop is recorded after
+                                          the clear. A ``STATUS`` read on a
+                                          later edge returns bit 2 as 1.
+``STATUS`` read and a drop checked        The read returns bit 2 as it stood
+                                          before the edge and clears nothing.
+                                          Bit 2 is 1 from the next edge on.
+Register read while ``cfg_rst_n`` is low  No access completes. A ``reg_req``
+                                          still high on the last edge of the
+                                          reset completes with ``reg_err`` = 1,
+                                          read data 0 and no effect.
+                                          ``STATUS[2]`` reads 0 after the reset
+                                          until a new drop is recorded.
 ========================================  ======================================
 
 Swap
