@@ -480,8 +480,9 @@ try such a proof on a design of this size.
 The draws of the ECO's bench were also repeated with sign-off's seeds 2 and
 3. Every mutant that fell in the ECO's logic was caught. Five mutants
 survived there, and each also survives the released bench on the released
-design at the same seed, so none comes from ECO 1. One now has a test, three
-are proved equivalent, and one remains (``runs/mutant-draws.rst``).
+design at the same seed, so none comes from ECO 1. Two now have tests, in
+ECO 1's bench and in ECO 2's, and three are proved equivalent
+(``runs/mutant-draws.rst``).
 
 ====================================  =========================================  ====================
 Survivor (seed, number)               Test or proof                              Result
@@ -498,9 +499,9 @@ access completes (2, 90)              identifier copies, against the unmutated
                                       one
 ``CRC_ERRORS`` clock gate's enable    the frame decode against the unmutated     proved equivalent
 stuck at 1 (3, 100)                   one
-clock of the live plane's slot 2      none                                       survives
-gate inverted in ``u_tile_5``
-(2, 9)
+clock of the live plane's slot 2      ``test_mode`` toggles a truth-table bit    caught
+gate inverted in ``u_tile_5``         with every clock gate open and checks
+(2, 9)                                when ``user_out`` follows it
 ====================================  =========================================  ====================
 
 Each proof ran in the equivalence checker from a reset, with every other
@@ -511,15 +512,18 @@ still counts the three as survivors, because it does not try such proofs on
 a design of this size.
 
 The inverted slot gate loads slot 2 of the live plane half a fabric cycle
-early, at the falling edge before F3. That slot holds only truth tables and
-initial values of LUTs 3 to 5 of each cluster, so the only register that
-sees the early load is each LUT's own flop on F3, and F4 overwrites every
-LUT flop with its initial value before the clamp is released. A difference
-at the ports needs a frame written to the shadow plane inside that half
-cycle. At the specified clock periods the swap sequence ends long before a
-configuration reset lets the next frame in, so no test can see it. A proof
-with free clocks would not hold, since a much slower fabric clock lets that
-frame in, and none was run.
+early, at the falling edge before F3. In functional mode F4 then loads
+every LUT flop with its initial value before the clamp is released, and no
+frame can reach the shadow plane inside that half cycle at the specified
+periods, so no functional run sees it. In test mode every clock gate is
+open and the live plane follows the shadow plane on every fabric edge. The
+bench's ``test_mode`` run (``eco/eco2_slot_clock_tb.patch``, in ECO 2's
+bench) toggles one truth-table bit that routes a LUT flop to a north link
+and checks that each region's ``user_out`` follows it exactly two edges
+after the write. The mutant shows the bit one edge early in region 5, and
+``make test-slot-clock`` sees the same run fail on a copy with every slot 2
+gate inverted. The functional argument rests on the periods and was not
+proved.
 
 Two points of the specification can be seen only by their end state. The
 capture at a saturated ``CRC_ERRORS`` cannot be reached in simulation, since

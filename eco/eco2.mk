@@ -6,7 +6,7 @@
 # exists, and the first-drop vectors are written again as ECO 1 writes them.
 ECO2 := build/eco2
 ECO2_SRC := $(ECO2)/src
-ECO2_PATCHES := $(wildcard eco/eco2_rtl.patch eco/eco2_tb.patch eco/eco2_model.patch)
+ECO2_PATCHES := $(wildcard eco/eco2_rtl.patch eco/eco2_tb.patch eco/eco2_model.patch) eco/eco2_slot_clock_tb.patch
 ECO2_DESIGN := designs/fabric_983_eco2.json
 ECO2_VECTORS := first_drop first_drop_resets first_drop_count
 
@@ -94,3 +94,28 @@ $(ECO2)/synth/efpga_fabric.v: $(ECO2)/stamps/synth
 	cat $(ECO2)/synth/results.txt
 
 eco2-synth: $(ECO2)/synth/efpga_fabric.v
+
+# Test-mode run against a live plane that loads slot 2 on the falling
+# fabric edge in every tile, as mutant 9 of the seed-2 draw does. It must
+# fail at both periods.
+SLOT_CLOCK := $(ECO2)/slot_clock
+SLOT_CLOCK_REASON := two edges after the live plane takes the shadow write
+
+.PHONY: test-slot-clock
+
+test-slot-clock: $(ECO2_SRC)/applied
+	rm -rf $(SLOT_CLOCK)
+	mkdir -p $(SLOT_CLOCK)/src
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(SLOT_CLOCK)/src/
+	sed -i 's/^      \.clk      (clk),$$/      .clk      (!STORE_CLAMPS \&\& s == 2 ? ~clk : clk),/' \
+	  $(SLOT_CLOCK)/src/rtl/efpga_config_plane.sv
+	grep -qF 's == 2 ? ~clk : clk' $(SLOT_CLOCK)/src/rtl/efpga_config_plane.sv \
+	  || { echo "test-slot-clock: the slot gates of efpga_config_plane.sv were not found"; exit 1; }
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-LATCH \
+	  --x-initial unique --x-assign unique --top-module efpga_tb -Mdir $(SLOT_CLOCK)/bench -j $(ECO2_BENCH_JOBS) \
+	  tb/models/ICGx1_ASAP7_75t_L.v $(subst $(ECO2_SRC)/,$(SLOT_CLOCK)/src/,$(ECO2_RTL) $(ECO2_TB)) \
+	  > $(SLOT_CLOCK)/build.log 2>&1 || { tail -n 30 $(SLOT_CLOCK)/build.log; exit 1; }
+	for period in $(ECO2_PERIODS); do \
+	  scripts/expect_failure.sh '$(SLOT_CLOCK_REASON)' \
+	    $(SLOT_CLOCK)/bench/Vefpga_tb +test=test_mode +period_ns=$$period || exit 1; \
+	done

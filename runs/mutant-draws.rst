@@ -100,14 +100,57 @@ Both must fail, and did::
     expect_failure: PASS, the check failed with: FAIL  m103: the mutant is not proved equivalent (not equivalent, exit 1)
     expect_failure: PASS, the check failed with: FAIL  m103: the negative control is not found different (equivalent, exit 0)
 
-Survivor 9 remains. Its slot gate loads slot 2 of region 5's live plane at
-the falling edge before F3. That slot holds only truth tables and initial
-values, which feed nothing but each LUT's flop, and F4 loads every LUT flop
-with its initial value before the clamp is released. Only a frame written
-to that slot within the half cycle would show, and at the specified clock
-periods no frame can be accepted until long after the sequence ends. No
-proof was run: with free clocks the claim does not hold, and a proof at
-fixed periods over the whole top was not attempted.
+Survivor 9 connects the clock pin of the gate of slot 2 in region 5's live
+plane to the inverted clock of a LUT flop in region 0. That clock is
+``fabric_clk`` with no gate in between, so the slot gate's latch is open
+while ``fabric_clk`` is high, and the slot loads on the falling edge.
+Outside test mode the gate is enabled only by the tile's swap strobe, which
+is high from F2 to F3, so the slot loads half a fabric cycle before F3.
+
+No functional run can see this. Slot 2 holds stream positions 64 to 95 of
+each column, which are truth-table entries and initial values of LUTs 3 to
+5, and only the LUT flops read them. On F3 these flops take the new entries
+instead of the old ones, but the links stay clamped until F4, and F4 loads
+every LUT flop with its initial value. Nor can the shadow plane change in
+that half cycle. No frame is written between the edge on which the
+internal request rises and ``reg_ack``, and after a configuration reset the
+port takes the next frame at least 18 cfg edges (36 ns) after the release,
+while F3 follows the request by seven fabric edges (8.1 ns at 1.16257 ns).
+
+With ``test_mode`` at 1 every clock gate is open. The ingest, the spine and
+every shadow slot then load the word on ``s_axis_tdata`` on every cfg edge,
+even with ``s_axis_tvalid`` at 0, so a new word reaches the shadow planes on
+the fourth edge. The live plane takes the shadow plane on every fabric edge.
+The mutated slot takes it on the falling edge instead, so a shadow write in
+the high phase of ``fabric_clk`` reaches the LUT flop, and ``user_out``, one
+fabric edge early.
+
+The bench's run ``test_mode`` (``eco/eco2_slot_clock_tb.patch``) checks this
+timing:
+
+1. It searches for a word which, written to every slot, routes the flop of a
+   LUT whose four inputs select 0 to a north link. Entry 0 of that LUT's
+   truth table must lie in slot 2, and its frame bit must leave every field
+   of the path unchanged. At ``W`` = 80 the search gives LUT 5 of cluster 2
+   on north link 0, with frame bit 85 in the word
+   ``fffffffffffffffffffffffffcf5fff0``. The model's bit map
+   (``model/efpga_model/config.py``) gives the same path and inputs for
+   both values of the bit.
+2. It loads the word into every slot of every region, swaps all regions and
+   checks that every region's north link 0 shows the entry.
+3. It sets ``test_mode`` to 1 with ``scan_en`` at 0 and toggles bit 85 of
+   ``s_axis_tdata`` 24 times, 4 cfg edges apart.
+4. For each toggle, every region's ``user_out`` bit must change on exactly
+   the second fabric edge after the first fabric edge that follows the
+   shadow write, and hold until the next toggle. Writes within 50 ps of a
+   fabric edge are not checked, and the run fails unless at least 4 of the
+   checked writes fall into the high phase of ``fabric_clk``.
+
+The port monitor is off while ``test_mode`` is 1, because a netlist with
+stitched chains drives ``scan_out`` then. The run has no vectors of its
+own. It takes the reset's ``user_in`` record from the ``load`` run's
+vectors. The patch changes only the bench, and it applies both to ECO 1's
+sources and after ``eco/eco2_rtl.patch`` and ``eco/eco2_tb.patch``.
 
 Results
 -------
@@ -124,20 +167,67 @@ repeated, with sign-off's own draw beside them::
 Seed 2 now catches survivor 27 in ``first_drop``, and nothing else moved.
 The bench's simulation time in sign-off stayed within its 40 s budget.
 
-==============================  ==================  ==================
-Draw (``fabric-eco1``)          Before              After
-==============================  ==================  ==================
-Seed 2, all modules             28 of 30 (9, 27)    29 of 30 (9)
-Seed 2, control logic           18 of 20 (90, 103)  18 of 20 (90, 103)
-Seed 3, all modules             30 of 30            30 of 30
-Seed 3, control logic           19 of 20 (100)      19 of 20 (100)
-Bench simulation, seed 2 / 3    16.5 s / 17.4 s     15.4 s / 17.2 s
-==============================  ==================  ==================
+For survivor 9 the draws were repeated once more with a copy of
+``signoff/fabric_eco1.toml`` whose design takes the bench from ECO 1's
+sources with ``eco/eco2_slot_clock_tb.patch`` (in ``build/s9_d/src``) and
+adds the run ``+test=test_mode``. The RTL is ECO 1's, so both seeds draw the
+same mutants as above::
+
+    signoff run fabric_eco1.toml --only bench,mutants --seed 2 -j 4 --out build/s9_d_seed2
+    signoff run fabric_eco1.toml --only bench,mutants --seed 3 -j 4 --out build/s9_d_seed3
+
+The bench passed 17 of 17 items in both, and seed 2 now catches survivor 9
+in ``test_mode``, which fails for region 5 alone::
+
+    9,all,caught,test=test_mode,...efpga_clock_gate.sv:10: u_tile_0.g_cluster[0].u_cluster.g_lut[0].u_lut.clk inverted at pin CLK of u_tile_5.u_live_plane.g_slot[2].u_clock_gate.u_icg
+    BENCH FAIL test mode: region 5 shows frame bit 85 at user_out from fabric edge 391, expected 392, two edges after the live plane takes the shadow write of 454.250 ns (629.237 ns)
+
+No other verdict changed in either draw.
+
+==============================  ==================  ==================  ==================
+Draw (``fabric-eco1``)          Before              After               With ``test_mode``
+==============================  ==================  ==================  ==================
+Seed 2, all modules             28 of 30 (9, 27)    29 of 30 (9)        30 of 30
+Seed 2, control logic           18 of 20 (90, 103)  18 of 20 (90, 103)  18 of 20 (90, 103)
+Seed 3, all modules             30 of 30            30 of 30            30 of 30
+Seed 3, control logic           19 of 20 (100)      19 of 20 (100)      19 of 20 (100)
+Bench simulation, seed 2 / 3    16.5 s / 17.4 s     15.4 s / 17.2 s     16.3 s / 14.8 s
+==============================  ==================  ==================  ==================
+
+The run itself takes 0.1 s. At the faster grade's period the same bench
+ran in a copy of ``signoff/fabric_983.toml`` with ``+test=test_mode
++period_ns=1.01725`` added (``--only bench --out build/s9_d_983_bench``),
+and passed 17 of 17 items. In sign-off's gate-level check on the copy of
+``fabric_eco1`` (``--only gatesim --out build/s9_d_gatesim``) the run passed
+on the synthesised and the final netlist from all four starts, and so did
+every other run (26 of 26 items).
+
+The bench was also built directly in Verilator with sign-off's options,
+once as it is and once with slot 2 of every live plane on the falling edge,
+and ``test_mode`` was started with ``+phase_ps`` from 0 to 1150 ps in steps
+of 23 ps:
+
+==========  =====================================  ======================
+Period      Design                                 Slot 2 on falling edge
+==========  =====================================  ======================
+1.16257 ns  51 pass, at least 9 writes in the      51 fail
+            high phase
+1.01725 ns  51 pass, at least 8                    51 fail
+==========  =====================================  ======================
+
+All thirteen runs passed at both periods on ECO 1's sources with the
+patch, and on a copy with ``eco/eco2_rtl.patch``, ``eco/eco2_tb.patch`` and
+then this patch applied, with the ``first_drop`` vectors of that copy's
+model. At ``W`` = 48 the search gives frame bit 36 (LUT 4 of cluster 1), and
+``test_mode`` passes at both periods. ``make test-slot-clock`` repeats the
+falling-edge case on ECO 2's sources and expects the run to fail at both
+periods::
+
+    expect_failure: PASS, the check failed with: two edges after the live plane takes the shadow write
 
 Survivors are given by number. Sign-off still counts 90, 103 and 100, which
 were proved equivalent above, because it tries no such proof on a design of
-this size. Counting them as proved, seed 2 leaves one survivor of 50 and
-seed 3 none.
+this size. Counting them as proved, neither seed leaves a survivor.
 
 Sign-off's own draw still passes, at 29 of 30 and 20 of 20 against 30 of
 30 and 20 of 20 at the release. Its one survivor, number 8 (``reg_addr[7]``
@@ -150,8 +240,15 @@ bench, so the machine's load is the likely cause, which was not confirmed.
 Not done
 --------
 
-* No proof was run for survivor 9, which stays listed in
-  ``doc/design_review.rst``.
+* Survivor 9 is caught only in test mode. No proof was run that its early
+  load cannot be seen in functional operation, and the argument above
+  holds only at the specified clock periods.
+* ``test_mode`` toggles one frame bit, so it sees a falling-edge load only
+  in slot 2, which holds that bit's truth-table entry, and it checks one
+  LUT flop and one link of each region. Scan shift is left to the scan
+  checks.
+* Coverage and the ``faults`` group were not run with the new run, nor was
+  sign-off's gate-level check at 1.01725 ns.
 * Sign-off's own draw was not repeated on an idle machine to bring back
   the proof of its number 8.
 * The proofs are of the modules named above, not of the whole top, and
