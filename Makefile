@@ -296,6 +296,7 @@ include eco/eco1.mk
 
 # ECO 2 on the grade's top
 include eco/eco2.mk
+include flow/eco2/eco2.mk
 
 include scripts/checks.mk
 include scripts/ci.mk
