@@ -199,3 +199,44 @@ test-eco2-checks:
 	  --routed $(ECO2_METAL_RESULTS)/6_eco2_2_route.def --nets $(ECO2_METAL_RESULTS)/6_eco2_1_patch.nets \
 	  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --layers 'M1 V1 M2 V2 M3 V3' \
 	  --out $(ECO2_METAL_TEST)/splice.def
+
+# Views of ECO 2's top for the chip, one corner a session, over the grade
+# tile's views, from the grade's view constraints
+ECO2_METAL_VIEWS := $(ECO2_METAL_BUILD)/views
+ECO2_METAL_VIEWS_FILES := $(ECO2_METAL_VIEWS)/efpga_fabric.lef \
+  $(foreach corner,$(FABRIC_CORNERS),$(ECO2_METAL_VIEWS)/efpga_fabric_$(corner).lib $(ECO2_METAL_VIEWS)/efpga_fabric_$(corner).spef)
+
+.PHONY: eco2-views
+
+eco2-views: $(ECO2_METAL_VIEWS_FILES)
+
+$(ECO2_METAL_STAMPS)/view-constraints: $(ECO2_METAL_ROOT)/constraints/fabric_983_func.sdc FORCE
+	$(call stamp)
+
+$(ECO2_METAL_VIEWS)/efpga_fabric_views.sdc: $(ECO2_METAL_STAMPS)/view-constraints
+	mkdir -p $(@D)
+	grep -v -e set_driving_cell -e set_timing_derate $(ECO2_METAL_ROOT)/constraints/fabric_983_func.sdc > $@
+
+$(addprefix $(ECO2_METAL_STAMPS)/views-,$(FABRIC_CORNERS)): $(ECO2_METAL_STAMPS)/views-%: $(ECO2_METAL_RESULTS)/6_final.odb \
+  $(ECO2_METAL_VIEWS)/efpga_fabric_views.sdc $(ECO2_METAL_TILE)/views/efpga_tile_%.lib $(FABRIC_SCRIPTS)/views.tcl FORCE
+	$(call stamp,$(FABRIC_PNR_VERSION) $(FABRIC_PNR))
+
+define eco2_views
+	VIEWS_CORNER=$(1) VIEWS_DB=$(ECO2_METAL_RESULTS)/6_final.odb VIEWS_SDC=$(ECO2_METAL_VIEWS)/efpga_fabric_views.sdc \
+	  VIEWS_DIR=$(ECO2_METAL_VIEWS) VIEWS_TILE=$(abspath $(ECO2_METAL_TILE))/views PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(FABRIC_PNR) -no_init -threads 8 $(FABRIC_SCRIPTS)/views.tcl > $(ECO2_METAL_VIEWS)/$(1).log 2>&1 \
+	  || { tail -n 20 $(ECO2_METAL_VIEWS)/$(1).log; exit 1; }
+	grep '^Fabric views:' $(ECO2_METAL_VIEWS)/$(1).log
+endef
+
+$(ECO2_METAL_VIEWS)/efpga_fabric_slow.lib $(ECO2_METAL_VIEWS)/efpga_fabric_slow.spef $(ECO2_METAL_VIEWS)/efpga_fabric.lef &: \
+  $(ECO2_METAL_STAMPS)/views-slow
+	$(call eco2_views,slow)
+
+$(ECO2_METAL_VIEWS)/efpga_fabric_%.lib $(ECO2_METAL_VIEWS)/efpga_fabric_%.spef &: $(ECO2_METAL_STAMPS)/views-%
+	$(call eco2_views,$*)
+
+# Fail on any cell that the layout may not use in ECO 2's top
+.PHONY: check-barred-eco2
+check-barred-eco2: $(ECO2_METAL_RESULTS)/6_final.v
+	$(ECO2_METAL_ROOT)/scripts/check_barred.sh $< '$(FABRIC_DONT_USE)' '$(BARRED_KEPT)'
