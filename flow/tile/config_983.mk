@@ -12,10 +12,17 @@ export FUNC_SDC_FILE       = constraints/tile_983_func.sdc
 # Floorplan: the release's outline, which chip integration has placed
 export TILE_DIE_SIZE = 101.142 63.180
 
-# Power grid: M5 straps 3.0 um apart, not 4.5 um. At the grade's virus
+# Power grid: M5 straps 2.5 um apart, not 4.5 um. At the grade's virus
 # power the rails between the via stacks under the M5 straps took the
-# tile's worst windows above half its drop limit at 4.0 um and 3.5 um.
-export TILE_M5_PITCH = 3.0
+# tile's worst windows above half its drop limit at 4.0 um and 3.5 um, and
+# at 3.0 um once placement no longer spreads the switch network's band.
+export TILE_M5_PITCH = 2.5
+
+# Placement by density and timing alone. The placer's routability check
+# swelled the cells in about half of the layouts, more often with the
+# denser straps, and each swelling cost about 0.27 points of the core
+# (runs/tile-983-grid.rst).
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # Repair: no setup margin ahead of the routed ECO, and hold 5 ps in hand
 # where the release keeps 6. The grade's top reads hold inside the tile
@@ -31,10 +38,10 @@ export HOLD_SLACK_MARGIN  = 5
 export ECO_RECOVER_SETUP = 30 28 26 24 22 20 19 18 17 16 15 14 13 12 11 10 9 8 7 6 5 4 3
 export ECO_SETUP_LEAST   = 15
 
-# Floorplan check: the routed cells may fill 59.3% of the core, where the
-# release allows 58%, for the M5 straps of the grade's grid
-# (doc/floorplan.rst)
-export TILE_UTILISATION_CEILING = 59.3
+# Repair hold again after the recovery where less than ECO_HOLD_LEAST is
+# left. With the spare cells the recovery and its new wires took the scan
+# paths of the shadow plane from +4.8 to +1.2 ps.
+export ECO_HOLD_AGAIN = 1
 
 # Spare cells: eight clusters in a 4 x 2 grid over the core, so that every
 # cell of the core stands within 20 um of one (doc/floorplan.rst). They are

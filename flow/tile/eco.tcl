@@ -134,6 +134,21 @@ if {[info exists ::env(ECO_SETUP_LEAST)] && [worst_slack -max] < $::env(ECO_SETU
   puts [format "ECO: after the second sizing, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
 
+# Mend hold once more where the recovery and the nets routed again left
+# less than ECO_HOLD_LEAST, as the first hold repair ran before them
+if {[info exists ::env(ECO_HOLD_AGAIN)] && [worst_slack -min] < $hold_least} {
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  route_changes $block $before $::env(REPORTS_DIR)/6_eco_drc_3.rpt
+  stage_parasitics
+  puts [format "ECO: after the last hold repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+}
+
 # Write the result as the flow's fill stage, which the final report reads
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -24,5 +24,10 @@ add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # Vias down the stack
 add_pdn_connect -grid tile -layers {M1 M2}
-add_pdn_connect -grid tile -layers {M2 M5}
+# TILE_STACK_COLUMNS caps the cut columns of the vias from M2 to M5, whose M3
+# pads otherwise span the strap and break seven M3 tracks under it. Two
+# columns at 3.0 um left VSS windows above half the drop limit
+# (runs/tile-983-grid.rst).
+set stack_columns [expr {[info exists ::env(TILE_STACK_COLUMNS)] ? [list -max_columns $::env(TILE_STACK_COLUMNS)] : {}}]
+add_pdn_connect -grid tile -layers {M2 M5} {*}$stack_columns
 add_pdn_connect -grid tile -layers {M5 M6}
