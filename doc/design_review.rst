@@ -409,10 +409,14 @@ way before its runs. Its covers have not run yet.
        still filled 58.06% and 57.96%, and M5 stays at 47% of its
        capacity.
      - serious
-     - None: the documents state that the cause is not shown. Repair
-       buffer counts and wire length per grid on one netlist and seed
-       were not compared.
-     - Listed as a weak point of the grade.
+     - The cause is the placer's routability check, which swelled the
+       cells in four of eight layouts at 3.0 um and two of eight at
+       4.0 um, each time for about 0.27 points; the grid alone costs about
+       0.1 point (``runs/tile-983-grid.rst``). The grade places by density
+       and timing alone, with M5 straps 2.5 um apart for the middle band's
+       drop, and its ceiling is the release's 58% again.
+     - The grid study on one netlist and seed, and the floorplan check of
+       ``tile-983``. Result: RESULT_G5
    * - G6
      - At the top, the grid of ``runs/fabric-983.rst`` keeps each tile's
        clock node under 6.65 mV only up to about 9.7 mW a tile. A tile
@@ -445,6 +449,84 @@ frame rate, which the RTL fixes, the SLVT cap and the summed drop (about
 sound. A configuration that includes the same locked limits can hold the
 grade, because the locked period and max-delay figures are upper bounds
 and the locked uncertainty is a floor.
+
+Spare cells and ECO 2 review
+----------------------------
+
+The spare cells of the grade and ECO 2 (see :doc:`plan` and
+:doc:`floorplan`) were reviewed before their runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover and result
+   * - M1
+     - An ECO routed as ECO 1 was (incremental global route, the touched
+       nets' wires taken out, detailed route) also moves neighbouring nets
+       and the clock trunks on M5, so ``frozen`` fails on the held layers,
+       and lowering the top layer on a routed database stops at the old
+       guides.
+     - serious
+     - The patched nets are routed alone on M2 to M4 in a session read
+       from the DEF, with every other net held as special wiring, and
+       their wiring is spliced into the patched DEF. ``nets_rerouted`` is
+       bounded at the count of the patched nets.
+     - ``fabric-983-eco2``'s ``frozen`` check with V4 and every layer
+       above held, and its ``nets_rerouted`` goal. Result: RESULT_M1
+   * - M2
+     - With ``dont_touch`` on every spare cell, the clock tree builder
+       cannot move a spare flop's clock pin to a leaf, and the scan
+       reorder after the tree cannot reconnect its scan input.
+     - serious
+     - ``dont_touch`` holds the spare gates and tie cells only. Spare
+       flops are placed FIRM and left free for the tree and the chains.
+     - The grade's tile and top laid out through the tree and the scan
+       reorder with the spares in, and the scan-shift checks. Result:
+       RESULT_M2
+   * - M3
+     - Flops made after the scan stitch sit in no chain, so the top's
+       scan-shift check counts more flops than the chain report, and the
+       tile's floorplan check finds flops off its eight chains.
+     - serious
+     - The spares are made in the global-placement hook ahead of the
+       stitch, so the chains, the enable trees and the chain reports hold
+       them.
+     - The scan-shift checks of both grade levels, and the tile's
+       floorplan check in CI. Result: RESULT_M3
+   * - M4
+     - A distance bound from cell area alone (about 8 um for 22
+       clusters) cannot hold in the top's strips, 466 um long, and
+       channels, 146 um tall, where cells stand 55 to 75 um from a
+       cluster, nor in the tile, where six clusters by the south edge
+       leave the north edge 55 um away.
+     - serious
+     - The bound follows from the geometry of the area that each level's
+       cells cover: 20 um in the tile (a 4 x 2 grid over the core) and
+       30 um at the top (38 clusters along the strips, the spine, the
+       channels and the edge bands, :doc:`floorplan`).
+     - The own spare-cell check on both grade levels, seen to fail with
+       a cluster removed. Result: RESULT_M4
+   * - M5
+     - The plan defined ``STATUS[2]`` two ways when a read of
+       ``FIRST_DROP`` meets a drop on the same edge: a flag cleared by the
+       read would hide a drop that ``FIRST_DROP`` records after the clear.
+     - serious
+     - ``STATUS[2]`` is a copy of ``FIRST_DROP[31]`` with no state of its
+       own (:doc:`interface`).
+     - ECO 2's bench runs with a ``FIRST_DROP`` read and a drop on the
+       same edge, checking ``STATUS`` on the next read, at both periods,
+       and a fault with a flag of its own. Result: RESULT_M5
+
+The review's minor points are covered as well. The tie cells stay in
+place, since the patch only takes the used gate's pins off them. The
+mapping chose one spare AO21 beside the read data register, whose cell and
+wires add delay on the hold side of the path, so no spare buffer was
+needed. The column channels' clusters have no flop.
 
 Mutant survivors
 ----------------

@@ -261,9 +261,9 @@ band's repeaters runs along the M1 and M2 rails to the via stacks under
 the M5 straps, and the drop follows the rails' run between stacks and the
 stacks' cuts. The rails cannot be widened, since the kit's M2 widths above
 18 nm are 90 nm and more, which broke the router's rules in 4,333 places.
-The grade's M5 straps therefore stand 3.0 um apart at the release's width,
-0.216 um. Narrower straps (0.12 um) at the same pitch left windows of 2.7
-and 3.1 mV.
+Release 1.5's grade therefore had M5 straps 3.0 um apart at the release's
+width, 0.216 um. Narrower straps (0.12 um) at the same pitch left windows
+of 2.7 and 3.1 mV.
 
 ======================  ==========  ==========  ===============  ==============
 M5 straps               Power       Worst VDD   Worst VSS        Hot windows
@@ -274,26 +274,28 @@ M5 straps               Power       Worst VDD   Worst VSS        Hot windows
 3.0 um, 0.216 um        10.24 mW    1.64 mV     1.56 mV          0
 ======================  ==========  ==========  ===============  ==============
 
-A pair of straps takes 0.504 um of M5 in each pitch, 11% of the layer at
-4.5 um and 17% at 3.0 um. Global routing stays clear of overflow, with M5
-at about 47% of its capacity, and detailed routing is clean. Over the
-grade's layouts with the same settings, the routed cells filled 57.59% and
-57.97% of the core with straps 4.0 um apart, and 58.35%, 58.49% and
-58.83% with straps 3.0 um apart at 0.216 um, 0.78 points more on the mean.
-The cause of that cost is not shown. The narrower straps at 3.0 um block
-less of M5 than those at 4.0 um and still filled 58.06% and 57.96%, and
-the spread between runs of one grid (0.38 and 0.48 points) is of the same
-size as the cost.
+Those layouts filled 58.35% to 58.83% of the core with straps 3.0 um
+apart, about 0.8 points more than at 4.0 um, and release 1.5 allowed the
+grade 59.3%. The cause is not in the straps (``runs/tile-983-grid.rst``).
+The placer's routability check swelled the cells in four of eight layouts
+at 3.0 um and in two of eight at 4.0 um, because the via stacks under the
+denser straps take more of the M3, M4 and M5 capacity that it estimates.
+Each swelling spread the cells, cost setup that repair behind the clock
+tree then bought back with area, and cost about 0.27 points of the core.
+Without it the 4.0, 3.0 and 2.5 um grids fill the same share, 57.47% to
+57.81%. Narrower via stacks remove the capacity loss but break the drop
+limit, so the grid keeps them.
 
-The grade's floorplan check therefore allows 59.3% of the core: the
-release's 58%, the measured cost of 0.8 points and the larger spread of
-0.5 points. That is 5.3 points of growth over the 54% at the floorplan,
-where the release allows 4. The release's rule reads more growth as
-repair fighting the timing, and at the grade repair does take part of the
-108 ps (``runs/tile-983.rst``), so the grade's rule is a rule of its own.
-Its layout of ``make routed-tile-983`` fills 58.49%, which leaves 0.81
-points (49 um2) for a later ECO. The outline cannot grow, because chip
-integration takes the grade into release 1.4's slot.
+The grade therefore places by density and timing alone
+(``GPL_ROUTABILITY_DRIVEN = 0`` in ``flow/tile/config_983.mk``). The
+swelling had also spread the switch network's band, and without it the
+band's rails drop more, so the M5 straps stand 2.5 um apart (20% of M5),
+where the layouts at 3.0 um ran hot at three densities of five. The
+tile's floorplan check holds the grade to the release's 58% again. Its
+pin script keeps the M5 pins clear of the denser straps, so 85 of the
+tile's 241 pins move along their own edges and layers against release
+1.5's grade tile, and the top is laid out again over it (see
+:doc:`integration`).
 
 The top's grid at the grade (``runs/fabric-983.rst``) gives the worst
 tile's clock node 6.45 mV at 9.44 mW a tile, in proportion to the tile's
@@ -526,12 +528,12 @@ bound holds there as well. The count then follows:
 Area            Rows, um                     Clusters  With flop
 ==============  ===========================  ========  ==========
 west strip      29.0 wide, 146.3 high        6         6
-spine           7.6 high, 436 long           9         4
+spine           7.6 high, 436 long           8         4
 north strip     7.0 high, 436 long           8         8
 south band      1.1 high, 436 long           8         0
 channels        7.8 wide, 146.3 high, three  6         0
 east band       1.0 wide, 146.3 high         2         0
-total                                        39        18
+total                                        38        18
 ==============  ===========================  ========  ==========
 
 ``flow/spares/fabric_spares.tcl`` first puts clusters 00 to 07 at the
@@ -546,7 +548,7 @@ with an error if any row is left beyond it. It lists every cluster with its
 place and flop clock in ``spare_cells.txt`` in the reports folder.
 
 Only the clusters in the west and north strips and beside the sequencers
-(00 to 09 and 15 to 22) hold a flop, because the top's registers stand
+(00 to 09 and 14 to 21) hold a flop, because the top's registers stand
 there and a spare flop then joins a branch that the tree already has. Its
 clock is that of the anchor's flops, or else of the eight scan flops
 nearest the cluster. With a cfg_clk flop in the spine's other five clusters
@@ -555,43 +557,32 @@ and repair added 2,905 hold buffers instead of 1,983.
 
 The first global placement, where the clusters are made, has no pins and
 no port buffers, and the second one moves the west strip's logic about
-15 um north. In the final layout cluster 00 is the nearest cluster to bits
-0 to 19 and 29 of the read data register, 7.5 to 22.4 um away and 14.1 um
-from ``rdata_q[2]``. Cluster 09 is the nearest to the other bits, 16.5 to
-22.0 um away.
+15 um north, so the script makes clusters 08 and 09 at the ends of the
+strip as well. In the final layout of the grade's top, ECO 2's mapping
+measures cluster 00 11.8 um from ``rdata_q[2]`` (Manhattan, from the
+register's origin to the mean of the cluster's cell origins).
 
-The 18 clusters with a flop take 1.487 um2 each and the 21 without it
-1.123 um2, 50.3 um2 in all. That is 3.8% of the top's own cell area of
+The 18 clusters with a flop take 1.487 um2 each and the 20 without it
+1.123 um2, 49.2 um2 in all, 3.7% of the top's own cell area of about
 1,324 um2 (taps excluded). The specification's estimate of about 30
-clusters and 36 um2 left out the bands, which take 10 of them.
+clusters and 36 um2 left out the edge bands, which take 10 of them. The
+script counts the clusters from the first placement, so a change of the
+placement can change the count, and the spare-cell check then fails on
+the plan in ``flow/fabric/config_983.mk`` until that is set again.
 
 For the top, ``flow/fabric/config_983.mk`` sets ``SPARE_BOUND`` to 30,
-``SPARE_CLUSTERS`` to 39 and ``SPARE_NO_FLOP`` to clusters 10 to 14 and 23
-to 38, and ``make check-spares-fabric-983`` runs the check with
+``SPARE_CLUSTERS`` to 38 and ``SPARE_NO_FLOP`` to clusters 10 to 13 and 22
+to 37, and ``make check-spares-fabric-983`` runs the check with
 ``SPARE_LEVEL=top`` and ``SPARE_AREA=outside_blocks`` on the final top
 (``SPARES_FABRIC_DB`` names another stage). ``make
 test-check-spares-fabric-983`` passes only when the check fails on the
 distance bound with cluster 05 removed.
 
-These figures come from ``make fabric-983-final`` with the grade's settings
-over the views of release 1.5's grade tile, which has no spares:
-
-=================================  ===================  ===================
-Figure                             Release 1.5 grade    With spares
-=================================  ===================  ===================
-spare clusters, cells, area        none                 39, 525, 50.3 um2
-farthest cell from a cluster                            28.8 um
-top's scan flops                   876                  894
-fabric_clk setup at SS, routed     +35.1 ps             +28.0 ps
-hold at FF, routed                 +17.1 ps             +17.3 ps
-sign-off timing, setup / hold      +30.9 / +16.8 ps     +33.7 / +14.7 ps
-SLVT share                         3.8%                 23.4%
-router violations                  0                    0
-=================================  ===================  ===================
-
-The threshold recovery gives LVT back only where the routed top keeps
-35 ps of setup. The limiting class is again a tile link to a user I/O
-register (``u_tile_6/link_out_n[0]`` to ``user_out_q[48]``), which routed at
-+28.0 ps, so most SLVT cells stayed. The layout with the five more spare
-flops routed at +48.5 ps and ended at 3.9% SLVT, so that class moves by
-about 20 ps between layouts that differ in a few cells.
+What the spares cost in area, leakage and timing against release 1.5's
+grade is recorded in ``runs/tile-983.rst`` and ``runs/fabric-983.rst``. A
+first layout of the top with spares, over release 1.5's grade tile, routed
+its limiting class (a tile link into a user I/O register) at +28.0 ps, under
+the 35 ps at which the threshold recovery gives LVT back, and kept 23.4% of
+its cells SLVT. A layout with five more spare flops routed that class at
++48.5 ps and ended at 3.9%, so the SLVT share of the top can swing by that
+much between layouts that differ in a few cells.
