@@ -352,15 +352,33 @@ that the chip places, and ``fabric-983``'s ``frozen`` check holds each of
 its ports, pin shapes, the pin order and the outline to release 1.4's
 routed top. The tile's pins are not shared. The tile keeps its outline,
 pin sides and layers, but its pin script keeps every M5 pin clear of the
-M5 straps, and the grade's straps stand 3.0 um apart where release 1.4's
-stand 4.5 um apart. So 54 of the M5 pins on the north and south edges
-(frame data, region identifier, some links and ``cfg_clk``) stand up to
-0.384 um from where release 1.4's tile has them. The top of each grade is
+M5 straps, and the grade's straps stand 2.5 um apart where release 1.4's
+stand 4.5 um apart. So 80 of the tile's 239 signal pins, all on M5 on the
+north and south edges, stand up to 0.384 um from where release 1.4's tile
+has them (release 1.5's grade tile, with straps 3.0 um apart, moved 54). The top of each grade is
 routed to its own tile, so nothing changes at the top's pins. A user who
 takes the tile on its own must take its LEF, timing views and GDS from
 the same grade, because the grade's tile cannot replace release 1.4's tile
 under a top routed to release 1.4's LEF, or the reverse: the wires would
 end beside the moved pins.
+
+Spare cells and ECO 2
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.6 the grade's tile and top carry spare cells, so that a
+later fix changes metal masks only. The tile holds eight clusters of 14
+cells and the top 38 clusters of 13 or 14 (:doc:`floorplan`). The grade's
+top handed off is ECO 2's, which reads ``FIRST_DROP[31]`` in ``STATUS[2]``
+(:doc:`interface`) and is wired from one spare AO21 beside the register
+port on M1 to M4 and V1 to V3. Its cells, fill, pins and outline, and
+every layer from V4 up, are those of the grade's top before the ECO.
+
+``spare_cells.txt`` in ``build/handoff/grade983/`` lists every spare cell
+of both levels with its cluster, kind, master, origin in its level's
+coordinates and state (``free``, ``used`` or ``tie``). It is written by
+``scripts/spare_map.py`` from the handed-off DEFs. A free gate has its
+inputs on its cluster's tie nets and its output open; to use it, take its
+inputs off the tie nets and leave the tie cells in place.
 
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
@@ -375,13 +393,15 @@ View                                  Files in ``build/handoff/grade983/``      
 ====================================  =================================================  ======================================
 LEF abstract                          ``tile/efpga_tile.lef``,                           the top's: the same outline and
                                       ``fabric/efpga_fabric.lef``                        pins as release 1.4's; the tile's:
-                                                                                         the same outline, 54 M5 pins moved
+                                                                                         the same outline, 80 M5 pins moved
 Liberty, slow, typical, fast          ``fabric/efpga_fabric_slow.lib`` and so on, and    chip-level timing and synthesis at
                                       the tile's in ``tile/``                            the grade's clock
 SPEF, each corner                     ``fabric/efpga_fabric_slow.spef`` and so on, and   flat timing with the netlists
                                       the tile's in ``tile/``
 routed database, DEF, GDS, netlist    ``efpga_fabric.odb``, ``.def``, ``.gds``, ``.v``   chip assembly, DRC and LVS,
-                                      in ``fabric/``, the tile's in ``tile/``            gate-level simulation
+                                      in ``fabric/`` (ECO 2's top), the tile's in        gate-level simulation
+                                      ``tile/``
+spare-cell map                        ``spare_cells.txt``                                later metal-only ECOs
 SDC, functional and shift             ``fabric/fabric_func.sdc``,                        the grade's constraints, see below
                                       ``fabric/fabric_shift.sdc``,
                                       ``tile/tile_func.sdc``, ``tile/tile_shift.sdc``

@@ -10,9 +10,10 @@ HANDOFF_WIDTH := $(shell sed -n 's/^`define EFPGA_CHANNEL_WIDTH \([0-9][0-9]*\)$
 VIRUS_LOADER := tests/cases/w$(HANDOFF_WIDTH)/workload.loader.txt
 
 # Lay out both levels where they are out of date, apply ECO 1 to the top,
-# lay out the 983.04 MHz grade, then copy. Each top is laid out in a make
-# of its own, which finds the routed tile's views that the one before
-# wrote. The top of release 1.4 handed off is the ECO's.
+# lay out the 983.04 MHz grade, apply ECO 2 to its top, then copy. Each top
+# is laid out in a make of its own, which finds the routed tile's views that
+# the one before wrote. The tops handed off are ECO 1's for release 1.4 and
+# ECO 2's for the grade.
 handoff:
 	$(MAKE) --no-print-directory routed-tile check-barred-tile
 	$(MAKE) --no-print-directory fabric-views check-barred-fabric
@@ -20,6 +21,9 @@ handoff:
 	$(MAKE) --no-print-directory eco1 eco1-views check-barred-eco1
 	$(MAKE) --no-print-directory routed-tile-983 check-barred-tile-983
 	$(MAKE) --no-print-directory fabric-983 fabric-983-views check-barred-fabric-983
+	$(MAKE) --no-print-directory eco2-sources
+	$(MAKE) --no-print-directory eco2-synth
+	$(MAKE) --no-print-directory eco2 eco2-views check-barred-eco2
 	$(MAKE) --no-print-directory handoff-copy
 
 # Files of one level: routed database and DEF, GDS, netlist, abstract,
@@ -34,7 +38,7 @@ handoff_set = $(call handoff_files,tile,$(TILE_CORNERS),$(1)) $(call handoff_fil
   $(1)/fabric/efpga_fabric_virus.txt \
   $(addprefix $(1)/ir/,tile_VDD.png tile_VSS.png fabric_VDD.png fabric_VSS.png hot_spots.txt figures.txt)
 
-HANDOFF_FILES = $(call handoff_set,$(HANDOFF)) $(call handoff_set,$(HANDOFF_GRADE))
+HANDOFF_FILES = $(call handoff_set,$(HANDOFF)) $(call handoff_set,$(HANDOFF_GRADE)) $(HANDOFF_GRADE)/spare_cells.txt
 
 define handoff_level
 	cp $(2)/6_final.odb $(5)/$(1)/efpga_$(1).odb
@@ -101,13 +105,15 @@ handoff-copy: check-virus-loader
 	$(call handoff_level,fabric,$(ECO1_RESULTS),$(ECO1_VIEWS),$(FABRIC_CORNERS),$(HANDOFF),)
 	cp $(VIRUS_LOADER) $(HANDOFF)/fabric/efpga_fabric_virus.txt
 	$(call handoff_level,tile,$(HANDOFF_983_TILE_RESULTS),build/tile983/views,$(TILE_CORNERS),$(HANDOFF_GRADE),_983)
-	$(call handoff_level,fabric,$(FABRIC_983_RESULTS),$(FABRIC_983_BUILD)/views,$(FABRIC_CORNERS),$(HANDOFF_GRADE),_983)
+	$(call handoff_level,fabric,$(ECO2_METAL_RESULTS),$(ECO2_METAL_VIEWS),$(FABRIC_CORNERS),$(HANDOFF_GRADE),_983)
+	python3 scripts/spare_map.py --level tile $(HANDOFF_983_TILE_RESULTS)/6_final.def \
+	  --level top $(ECO2_METAL_RESULTS)/6_final.def --out $(HANDOFF_GRADE)/spare_cells.txt
 	cp $(VIRUS_LOADER) $(HANDOFF_GRADE)/fabric/efpga_fabric_virus.txt
 
 # Draw the drop maps at the virus load, which fails if either sign-off run
 # read another layout than the one copied above
 	$(call handoff_ir,$(HANDOFF),$(IR_TILE_OUT),$(HANDOFF_IR_FABRIC),$(TILE_RESULTS),$(ECO1_RESULTS))
-	$(call handoff_ir,$(HANDOFF_GRADE),build/signoff/tile-983,build/signoff/fabric-983,$(HANDOFF_983_TILE_RESULTS),$(FABRIC_983_RESULTS))
+	$(call handoff_ir,$(HANDOFF_GRADE),build/signoff/tile-983,build/signoff/fabric-983-eco2,$(HANDOFF_983_TILE_RESULTS),$(ECO2_METAL_RESULTS))
 
 # Fail on any file that is missing or empty, then write the manifest
 	@missing=0; \
