@@ -240,3 +240,18 @@ $(ECO2_METAL_VIEWS)/efpga_fabric_%.lib $(ECO2_METAL_VIEWS)/efpga_fabric_%.spef &
 .PHONY: check-barred-eco2
 check-barred-eco2: $(ECO2_METAL_RESULTS)/6_final.v
 	$(ECO2_METAL_ROOT)/scripts/check_barred.sh $< '$(FABRIC_DONT_USE)' '$(BARRED_KEPT)'
+
+# The guard must stop on a small layout with one filler or one cell moved
+# by a site. CI runs this, as it has no routed top.
+ECO2_GUARD_CASES := tests/cases/eco2_guard
+
+.PHONY: test-eco2-guard-small
+test-eco2-guard-small:
+	python3 $(ECO2_METAL_DIR)/guard.py $(ECO2_GUARD_CASES)/start.def $(ECO2_GUARD_CASES)/start.def \
+	  --nets $(ECO2_GUARD_CASES)/nets.txt
+	$(ECO2_METAL_ROOT)/scripts/expect_failure.sh '1 fill cells changed' \
+	  python3 $(ECO2_METAL_DIR)/guard.py $(ECO2_GUARD_CASES)/start.def $(ECO2_GUARD_CASES)/filler_moved.def \
+	  --nets $(ECO2_GUARD_CASES)/nets.txt
+	$(ECO2_METAL_ROOT)/scripts/expect_failure.sh 'spare00_ao21_0' \
+	  python3 $(ECO2_METAL_DIR)/guard.py $(ECO2_GUARD_CASES)/start.def $(ECO2_GUARD_CASES)/cell_moved.def \
+	  --nets $(ECO2_GUARD_CASES)/nets.txt
