@@ -71,8 +71,7 @@
       "+test=counters +period_ns=1.01725",
       "+test=first_drop +cases=build/eco2/src/tests/cases +period_ns=1.01725",
       "+test=first_drop_resets +cases=build/eco2/src/tests/cases +period_ns=1.01725",
-      "+test=first_drop_count +cases=build/eco2/src/tests/cases +period_ns=1.01725",
-      "+test=test_mode +period_ns=1.01725"
+      "+test=first_drop_count +cases=build/eco2/src/tests/cases +period_ns=1.01725"
     ]
   },
   "spec": "doc/interface.rst",

@@ -599,10 +599,10 @@ every LUT flop with its initial value before the clamp is released, and no
 frame can reach the shadow plane inside that half cycle at the specified
 periods, so no functional run sees it. In test mode every clock gate is
 open and the live plane follows the shadow plane on every fabric edge. The
-bench's ``test_mode`` run (``eco/eco2_slot_clock_tb.patch``, in ECO 2's
-bench) toggles one truth-table bit that routes a LUT flop to a north link
-and checks that each region's ``user_out`` follows it exactly two edges
-after the write. The mutant shows the bit one edge early in region 5, and
+``load`` run of ECO 2's bench now ends in test mode
+(``eco/eco2_slot_clock_tb.patch``). It toggles one truth-table bit that
+routes a LUT flop to a north link and checks that each region's
+``user_out`` follows it exactly two edges after the write. The mutant shows the bit one edge early in region 5, and
 ``make test-slot-clock`` sees the same run fail on a copy with every slot 2
 gate inverted. The functional argument rests on the periods and was not
 proved.

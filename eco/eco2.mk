@@ -95,9 +95,9 @@ $(ECO2)/synth/efpga_fabric.v: $(ECO2)/stamps/synth
 
 eco2-synth: $(ECO2)/synth/efpga_fabric.v
 
-# Test-mode run against a live plane that loads slot 2 on the falling
-# fabric edge in every tile, as mutant 9 of the seed-2 draw does. It must
-# fail at both periods.
+# The load run, which ends in test mode, against a live plane that loads
+# slot 2 on the falling fabric edge in every tile, as mutant 9 of the
+# seed-2 draw does. It must fail at both periods.
 SLOT_CLOCK := $(ECO2)/slot_clock
 SLOT_CLOCK_REASON := two edges after the live plane takes the shadow write
 
@@ -117,5 +117,5 @@ test-slot-clock: $(ECO2_SRC)/applied
 	  > $(SLOT_CLOCK)/build.log 2>&1 || { tail -n 30 $(SLOT_CLOCK)/build.log; exit 1; }
 	for period in $(ECO2_PERIODS); do \
 	  scripts/expect_failure.sh '$(SLOT_CLOCK_REASON)' \
-	    $(SLOT_CLOCK)/bench/Vefpga_tb +test=test_mode +period_ns=$$period || exit 1; \
+	    $(SLOT_CLOCK)/bench/Vefpga_tb +test=load +period_ns=$$period || exit 1; \
 	done

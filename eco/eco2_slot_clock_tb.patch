@@ -1,7 +1,7 @@
-# ECO 2 bench: test-mode run, the live plane follows the shadow plane on the rising fabric edge
+# ECO 2 bench: the load run ends in test mode, where the live plane follows the shadow plane on the rising fabric edge
 --- a/tb/efpga_tb.sv
 +++ b/tb/efpga_tb.sv
-@@ -1336,6 +1336,189 @@
+@@ -1337,6 +1337,192 @@
      finish_run(anchor + TAIL);
    endtask
  
@@ -106,6 +106,9 @@
 +    int checked = 0;
 +    int high = 0;
 +    int last;
++    // Read the load run's vectors again from their start, whose first
++    // record is the reset's user_in record
++    record_next = 0;
 +    reset_both();
 +    if (!capture_search()) begin
 +      fail($sformatf("no word routes a LUT flop to a north link at W=%0d", W));
@@ -191,35 +194,15 @@
    task automatic run_traffic();
      int ack;
      int last;
-@@ -2555,6 +2738,7 @@
-     int phase_ps;
-     string path;
-     string cases;
-+    string vectors;
-     if (!$value$plusargs("test=%s", test))
-       test = "load";
-     if ($value$plusargs("period_ns=%f", fabric_period))
-@@ -2568,11 +2752,13 @@
- 
-     if (!$value$plusargs("cases=%s", cases))
-       cases = "tests/cases";
--    path = $sformatf("%s/w%0d/%s.frames.hex", cases, W, test);
-+    // Take the reset's user_in record of the test-mode run from the load run's vectors
-+    vectors = test == "test_mode" ? "load" : test;
-+    path = $sformatf("%s/w%0d/%s.frames.hex", cases, W, vectors);
-     $readmemh(path, frames);
-     config_count = int'(frames[0][63:0]);
-     extra_count = int'(frames[0][127:64]);
--    path = $sformatf("%s/w%0d/%s.records.hex", cases, W, test);
-+    path = $sformatf("%s/w%0d/%s.records.hex", cases, W, vectors);
-     $readmemh(path, records);
-     if (^frames[0] === 1'bx || ^records[0] === 1'bx || config_count == 0) begin
-       fail($sformatf("vectors for run %s at W=%0d are missing", test, W));
-@@ -2582,6 +2768,7 @@
+@@ -2658,7 +2844,10 @@
+     clocks_ready = 1'b1;
  
      case (test)
-       "load": run_load();
-+      "test_mode": run_test_mode();
+-      "load": run_load();
++      "load": begin
++        run_load();
++        run_test_mode();
++      end
        "traffic": run_traffic();
        "all": run_all();
        "registers": run_registers();

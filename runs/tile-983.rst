@@ -111,11 +111,10 @@ nets and gave -5.4 ps, so the stage still routes all of them. These
 figures come from a copy of ``flow/tile/eco.tcl`` run on the same routed
 tile, whose result was not written.
 
-Result
-------
+Result of release 1.5
+---------------------
 
-The layout of ``make routed-tile-983`` at the commit that carries this
-record. Per class, in ps, on the flow's extraction:
+The layout of ``make routed-tile-983`` at commit dc1487c. Per class, in ps, on the flow's extraction:
 
 ==================================  ===============  ===============  ===========  ===========
 Class                               Release 1.4      Grade            Release 1.4  Grade
@@ -147,6 +146,46 @@ stand up to 0.384 um from where release 1.4 has them, on the same edges
 and layers. The power run gives 9.74 mW on the virus at TT, and the IR
 run 1.45 mV (VDD) and 1.38 mV (VSS) at the worst node, with no window
 above 2.10 mV and no clock cell above the grade's threshold.
+
+Spare cells and the grid of release 1.6
+---------------------------------------
+
+Release 1.6 lays the grade's tile out again with eight spare clusters
+(``doc/floorplan.rst``), made in the global-placement hook ahead of the
+scan stitch. The first layout with them, on release 1.5's grid, filled
+58.05% of the core. The grid study (``runs/tile-983-grid.rst``) then
+showed that the denser grid's cost came from the placer's routability
+swelling, so the grade now places by density and timing alone with M5
+straps 2.5 um apart, and its floorplan check is the release's 58% again.
+
+That layout kept +1.4 ps of hold at FF in sign-off, on a scan path of the
+shadow plane (``bit_q`` of bit 174 to the scan input of bit 283 in column
+3). The routed ECO had left +4.8 ps before its recovery, and the recovery
+and the nets it routed again took that to +1.2 ps in the flow's timing,
+since the stage repaired hold only ahead of them. A last hold repair after
+the recovery (``ECO_HOLD_AGAIN``, set for the grade only) added 149
+buffers and left +5.4 ps. Release 1.4's tile does not set it, and its
+layout is unchanged.
+
+=====================================  ==================  ==================
+Figure, flow's final report            Release 1.5 grade   Release 1.6 grade
+=====================================  ==================  ==================
+spare cells                            none                8 clusters, 112
+                                                           cells, 11.90 um2
+M5 straps                              3.0 um              2.5 um
+routability swelling in placement      on                  off
+cells, routed                          23,568              23,143
+routed cells in the core               58.49%              57.91%
+SLVT share                             5.5%                7.1%
+setup at SS, fabric_clk                +15.7 ps            +19.9 ps
+hold at FF, worst clock                +4.8 ps             +5.4 ps
+=====================================  ==================  ==================
+
+The sign-off figures of release 1.6's grade tile are in
+``runs/signoff-runs.rst`` and ``README.md``. The spare flops sit in the
+chains (542 to 543 flops on each ``fabric_clk`` chain, 558 on each
+``cfg_clk`` chain, 4,401 scan flops in all), and every cell of the core
+stands within 19.47 um of a cluster's centre, under the bound of 20 um.
 
 Not checked
 -----------
