@@ -237,13 +237,35 @@ limit while three draws shared the machine, so it was counted as a
 survivor. The RTL is that of the release and the proof does not read the
 bench, so the machine's load is the likely cause, which was not confirmed.
 
+In ECO 2's bench
+----------------
+
+The locked limits allow at most 12 bench runs, and a run of its own made
+13, which sign-off's ``design`` check refused (``fail bench/runs: 13 runs
+(at most 12)``, in a CI trial). The test-mode check therefore now ends the
+``load`` run: after the load run's own checks it reads the load run's
+vectors again from their start, resets both domains and runs as above.
+``make eco2-bench`` passed all 24 runs at both periods with it, and ``make
+test-slot-clock`` (now on the load run) failed at both periods on the copy
+with every slot-2 gate inverted, as it must. The seed-2 draw on ECO 2's
+own configuration::
+
+    signoff run signoff/fabric_983_eco2.toml --only design,bench,mutants --seed 2 -j 4 --out build/s9_eco2_seed2
+
+passed ``design`` (14 of 14) and ``bench`` (16 of 16), and caught 48 of 50
+mutants, survivor 9 among them in the load run::
+
+    9,all,caught,"test=load,period_ns=1.01725",...efpga_clock_gate.sv:10: u_tile_0.g_cluster[0].u_cluster.g_lut[0].u_lut.clk inverted at pin CLK of u_tile_5.u_live_plane.g_slot[2].u_clock_gate.u_icg
+
+The two left are 90 and 103 of the control draw, proved equivalent above.
+
 Not done
 --------
 
 * Survivor 9 is caught only in test mode. No proof was run that its early
   load cannot be seen in functional operation, and the argument above
   holds only at the specified clock periods.
-* ``test_mode`` toggles one frame bit, so it sees a falling-edge load only
+* The test-mode check toggles one frame bit, so it sees a falling-edge load only
   in slot 2, which holds that bit's truth-table entry, and it checks one
   LUT flop and one link of each region. Scan shift is left to the scan
   checks.
