@@ -26,11 +26,11 @@ export SETUP_SLACK_MARGIN = 25
 # Spare cells: clusters within 30 um of every cell site outside the tiles,
 # made after the first global placement and ahead of the scan stitch, which
 # takes in their flops (doc/floorplan.rst). The spine's clusters between and
-# beyond the sequencers (10 to 13) and those of the edge bands and channels
-# (22 to 37) hold no flop. The script counts the clusters from the placement
+# beyond the sequencers (10 to 14) and those of the edge bands and channels
+# (23 to 38) hold no flop. The script counts the clusters from the placement
 # and prints its count beside these, which the spare-cell check holds it to.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FABRIC_ROOT)/flow/spares/fabric_place_hook.tcl
 export SPARE_BOUND    = 30
-export SPARE_CLUSTERS = 38
+export SPARE_CLUSTERS = 39
 export SPARE_MIX      = nand2 2 nor2 2 inv 2 aoi22 1 oai21 1 ao21 1 xor2 1 buf 1 flop 1 tielo 1 tiehi 1
-export SPARE_NO_FLOP  = 10 11 12 13 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 37
+export SPARE_NO_FLOP  = 10 11 12 13 14 23 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38
