@@ -416,7 +416,9 @@ way before its runs. Its covers have not run yet.
        and timing alone, with M5 straps 2.5 um apart for the middle band's
        drop, and its ceiling is the release's 58% again.
      - The grid study on one netlist and seed, and the floorplan check of
-       ``tile-983``. Result: RESULT_G5
+       ``tile-983``. Result: pass at 57.91% against the
+       release's 58% in ``make signoff`` at commit 61194ac
+       (``runs/tile-983-grid.rst``).
    * - G6
      - At the top, the grid of ``runs/fabric-983.rst`` keeps each tile's
        clock node under 6.65 mV only up to about 9.7 mW a tile. A tile
@@ -477,7 +479,9 @@ The spare cells of the grade and ECO 2 (see :doc:`plan` and
        their wiring is spliced into the patched DEF. ``nets_rerouted`` is
        bounded at the count of the patched nets.
      - ``fabric-983-eco2``'s ``frozen`` check with V4 and every layer
-       above held, and its ``nets_rerouted`` goal. Result: RESULT_M1
+       above held, and its ``nets_rerouted`` goal. Result: pass in ``make signoff`` at
+       commit 61194ac: ``frozen`` 18 of 18, 5 nets rerouted (at most 5),
+       0 cells added, removed, resized or moved (``runs/eco2.rst``).
    * - M2
      - With ``dont_touch`` on every spare cell, the clock tree builder
        cannot move a spare flop's clock pin to a leaf, and the scan
@@ -487,7 +491,9 @@ The spare cells of the grade and ECO 2 (see :doc:`plan` and
        flops are placed FIRM and left free for the tree and the chains.
      - The grade's tile and top laid out through the tree and the scan
        reorder with the spares in, and the scan-shift checks. Result:
-       RESULT_M2
+       the tile and top built through the
+       tree and reorder, and the scan-shift checks of both levels pass in
+       ``make signoff`` at commit 61194ac.
    * - M3
      - Flops made after the scan stitch sit in no chain, so the top's
        scan-shift check counts more flops than the chain report, and the
@@ -497,7 +503,9 @@ The spare cells of the grade and ECO 2 (see :doc:`plan` and
        stitch, so the chains, the enable trees and the chain reports hold
        them.
      - The scan-shift checks of both grade levels, and the tile's
-       floorplan check in CI. Result: RESULT_M3
+       floorplan check in CI. Result: the scan-shift checks pass on
+       the grade's tile, top and ECO 2's top, and the tile's floorplan
+       check passes in CI at commit 4f27ee6.
    * - M4
      - A distance bound from cell area alone (about 8 um for 22
        clusters) cannot hold in the top's strips, 466 um long, and
@@ -507,10 +515,14 @@ The spare cells of the grade and ECO 2 (see :doc:`plan` and
      - serious
      - The bound follows from the geometry of the area that each level's
        cells cover: 20 um in the tile (a 4 x 2 grid over the core) and
-       30 um at the top (38 clusters along the strips, the spine, the
+       30 um at the top (39 clusters along the strips, the spine, the
        channels and the edge bands, :doc:`floorplan`).
      - The own spare-cell check on both grade levels, seen to fail with
-       a cluster removed. Result: RESULT_M4
+       a cluster removed. Result: the tile passes (worst 19.47 um of
+       20 um) and the top fails in ``make signoff`` at commit 61194ac on
+       its plan of 38 clusters, where the placement over the final tile
+       makes 39; with the plan at 39 (commit b0858e2) it passes, worst
+       28.90 um of 30 um. Both fail with a cluster removed, as they must.
    * - M5
      - The plan defined ``STATUS[2]`` two ways when a read of
        ``FIRST_DROP`` meets a drop on the same edge: a flag cleared by the
@@ -520,7 +532,10 @@ The spare cells of the grade and ECO 2 (see :doc:`plan` and
        own (:doc:`interface`).
      - ECO 2's bench runs with a ``FIRST_DROP`` read and a drop on the
        same edge, checking ``STATUS`` on the next read, at both periods,
-       and a fault with a flag of its own. Result: RESULT_M5
+       and a fault with a flag of its own. Result: ECO 2's bench passes 24 runs at
+       both periods, sign-off's ``bench`` and ``faults`` of
+       ``fabric-983-eco2`` pass in ``make signoff`` at commit 61194ac, and
+       the fault with a flag of its own fails ``first_drop``.
 
 The review's minor points are covered as well. The tie cells stay in
 place, since the patch only takes the used gate's pins off them. The

@@ -307,34 +307,35 @@ Hot spots at 983.04 MHz
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 The speed grade (see :doc:`plan`) keeps the rule and its definitions, and
-takes its terms again from the grade's own layouts. A grid window is hot
-above half of its level's limit, as before. The clock terms use the
-grade's insertion on ``cfg_clk``, the slower tree, from the clock reports
-of the layouts of ``make routed-tile-983`` (109.1 ps at FF, 192.5 ps at SS,
-``clocks_6_final.txt``) and ``make fabric-983`` (245.0 ps at FF, 389.1 ps
-at SS, ``fabric_clocks_6_final.txt``), and the setup slack of the grade's
-sign-off runs: +27.9 ps for the tile (``signoff run signoff/tile_983.toml
---only timing``) and about +35 ps for the top (the flow's final report;
-its sign-off run gives the figure).
+takes its terms again from the layouts that release 1.6 hands off: the
+grade's tile with spare cells and ECO 2's top. A grid window is hot above
+half of its level's limit, as before. The clock terms use the insertion on
+``cfg_clk``, the slower tree, from the clock reports of those layouts
+(``clocks_6_final.txt`` of the tile, 111.0 ps at FF and 192.3 ps at SS;
+``fabric_clocks_6_final.txt`` of the top, whose tree ECO 2 does not touch,
+238.5 ps at FF and 380.3 ps at SS), and the setup slack of their sign-off
+runs in ``make signoff`` at commit 61194ac: +33.4 ps for ``tile-983`` and
++40.4 ps for ``fabric-983-eco2``.
 
 ==========================  ============================================  ==================
 Hot spot                    Threshold                                     In mV at 0.7 V
 ==========================  ============================================  ==================
 tile, grid window           0.6% / 2 = 0.3% on one rail                   2.1
-tile, clock, hold           2 ps / (0.8 x 109.1 ps) = 2.29%               16.0
-tile, clock, setup          7.0 ps / (1.25 x 192.5 ps) = 2.9%             20.3
+tile, clock, hold           2 ps / (0.8 x 111.0 ps) = 2.25%               15.8
+tile, clock, setup          8.35 ps / (1.25 x 192.3 ps) = 3.5%             24.3
 top, grid window            1.8% / 2 = 0.9% on one rail                   6.3
-top, clock, hold            2 ps / (0.8 x 245.0 ps) = 1.02%               7.1
-top, clock, setup           8.8 ps / (1.25 x 389.1 ps) = 1.8%             12.7
+top, clock, hold            2 ps / (0.8 x 238.5 ps) = 1.05%               7.3
+top, clock, setup           10.1 ps / (1.25 x 380.3 ps) = 2.1%            14.9
 ==========================  ============================================  ==================
 
-Hold sets both clock thresholds. Rounded down, they are 2.25% (15.75 mV)
-in the tile and 1.00% (7.0 mV) at the top, where release 1.4 has 1.85% and
-0.95%: the grade's trees are shorter, so the same drop slows them by less.
-The setup term falls below the hold term once the grade closes with less
-than about 22 ps of setup in the tile (0.0225 x 1.25 x 192.5 ps x 4) or
-19 ps at the top (0.0100 x 1.25 x 389.1 ps x 4), and the threshold must
-then be derived again from that slack.
+Hold sets both clock thresholds. Rounded down to a step of 0.05%, they are
+2.25% (15.75 mV) in the tile and 1.00% (7.0 mV) at the top, the values
+that release 1.5 derived, where release 1.4 has 1.85% and 0.95%: the
+grade's trees are shorter, so the same drop slows them by less. The setup
+term falls below the hold term once the grade closes with less than about
+22 ps of setup in the tile (0.0225 x 1.25 x 192.3 ps x 4) or 19 ps at the
+top (0.0100 x 1.25 x 380.3 ps x 4), and the threshold must then be
+derived again from that slack.
 
 Clocking
 --------
@@ -528,12 +529,12 @@ bound holds there as well. The count then follows:
 Area            Rows, um                     Clusters  With flop
 ==============  ===========================  ========  ==========
 west strip      29.0 wide, 146.3 high        6         6
-spine           7.6 high, 436 long           8         4
+spine           7.6 high, 436 long           9         4
 north strip     7.0 high, 436 long           8         8
 south band      1.1 high, 436 long           8         0
 channels        7.8 wide, 146.3 high, three  6         0
 east band       1.0 wide, 146.3 high         2         0
-total                                        38        18
+total                                        39        18
 ==============  ===========================  ========  ==========
 
 ``flow/spares/fabric_spares.tcl`` first puts clusters 00 to 07 at the
@@ -548,7 +549,7 @@ with an error if any row is left beyond it. It lists every cluster with its
 place and flop clock in ``spare_cells.txt`` in the reports folder.
 
 Only the clusters in the west and north strips and beside the sequencers
-(00 to 09 and 14 to 21) hold a flop, because the top's registers stand
+(00 to 09 and 15 to 22) hold a flop, because the top's registers stand
 there and a spare flop then joins a branch that the tree already has. Its
 clock is that of the anchor's flops, or else of the eight scan flops
 nearest the cluster. With a cfg_clk flop in the spine's other five clusters
@@ -562,17 +563,19 @@ strip as well. In the final layout of the grade's top, ECO 2's mapping
 measures cluster 00 11.8 um from ``rdata_q[2]`` (Manhattan, from the
 register's origin to the mean of the cluster's cell origins).
 
-The 18 clusters with a flop take 1.487 um2 each and the 20 without it
-1.123 um2, 49.2 um2 in all, 3.7% of the top's own cell area of about
+The 18 clusters with a flop take 1.487 um2 each and the 21 without it
+1.123 um2, 50.3 um2 in all, 3.8% of the top's own cell area of about
 1,324 um2 (taps excluded). The specification's estimate of about 30
 clusters and 36 um2 left out the edge bands, which take 10 of them. The
 script counts the clusters from the first placement, so a change of the
 placement can change the count, and the spare-cell check then fails on
-the plan in ``flow/fabric/config_983.mk`` until that is set again.
+the plan in ``flow/fabric/config_983.mk`` until that is set again. A
+top laid out over an earlier build of the grade's tile made 38 clusters,
+and the one over the final tile 39.
 
 For the top, ``flow/fabric/config_983.mk`` sets ``SPARE_BOUND`` to 30,
-``SPARE_CLUSTERS`` to 38 and ``SPARE_NO_FLOP`` to clusters 10 to 13 and 22
-to 37, and ``make check-spares-fabric-983`` runs the check with
+``SPARE_CLUSTERS`` to 39 and ``SPARE_NO_FLOP`` to clusters 10 to 14 and 23
+to 38, and ``make check-spares-fabric-983`` runs the check with
 ``SPARE_LEVEL=top`` and ``SPARE_AREA=outside_blocks`` on the final top
 (``SPARES_FABRIC_DB`` names another stage). ``make
 test-check-spares-fabric-983`` passes only when the check fails on the

@@ -367,7 +367,7 @@ Spare cells and ECO 2
 
 From release 1.6 the grade's tile and top carry spare cells, so that a
 later fix changes metal masks only. The tile holds eight clusters of 14
-cells and the top 38 clusters of 13 or 14 (:doc:`floorplan`). The grade's
+cells and the top 39 clusters of 13 or 14 (:doc:`floorplan`). The grade's
 top handed off is ECO 2's, which reads ``FIRST_DROP[31]`` in ``STATUS[2]``
 (:doc:`interface`) and is wired from one spare AO21 beside the register
 port on M1 to M4 and V1 to V3. Its cells, fill, pins and outline, and

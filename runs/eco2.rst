@@ -13,8 +13,10 @@ DEF. No cell is added, removed, resized or moved, and the fill stays as
 it is. The stage is ``flow/eco2/eco2.mk`` and its sign-off configuration
 is ``signoff/fabric_983_eco2.toml`` (``fabric-983-eco2``).
 
-The Makefile does not include ``flow/eco2/eco2.mk`` yet, so every run below
-was made with ``make -f Makefile -f flow/eco2/eco2.mk``, on 4 threads.
+The Makefile includes ``flow/eco2/eco2.mk``, and ``make signoff`` runs the
+stage, its views and sign-off (``signoff-983-eco2``). The trials below
+were made before the include, with ``make -f Makefile -f
+flow/eco2/eco2.mk``, on 4 threads.
 
 Steps
 -----
@@ -168,6 +170,35 @@ spare buffer or two spare inverters of the cluster. With
 ``u_first_drop._026_:buf`` the stage also routed clean and proved equal,
 with 7 nets routed again and +95.2 ps of hold through A2, but that
 result is not the one kept.
+
+Result in make signoff
+----------------------
+
+In the clean clone of commit 61194ac (``runs/signoff-runs.rst``) the stage
+ran on the grade's top laid out over the final grade tile. The mapping
+chose the same gate, now ``ao21(u_register_port._087_,
+u_first_drop._002_, u_register_port._038_)`` on ``spare00_ao21_0``, with
+cluster 00 12.34 um from the read data register (Manhattan, as above).
+Five nets were routed alone on M2 to M4, and the masks that differ from the
+start are M1 to M4 and V1 to V3 only (M1 13 shapes, M2 49, M3 50, M4 24,
+V1 13, V2 16, V3 15). Sign-off of ``fabric-983-eco2``::
+
+    PASS  frozen       18 of 18 items passed, 29 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 52 s
+    PASS  faults       2 of 2 items passed, 145 s
+    FAIL  electrical   11 of 13 items passed, 24 s
+            fail slew/func/SS: 3 pins over; worst u_tile_0/test_mode 0.2612 ns (at most 0.2021), u_tile_6/test_mode 0.2427 ns (at most 0.2021)
+    SIGNOFF FAIL fabric-983-eco2 (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, record
+
+The slew miss is the start's: ``fabric-983`` fails on the same three pins
+with the same figures, and ECO 2 keeps every cell and every net but its
+five. Setup (+40.4 ps), hold (+16.3 ps), power (78.38 mW) and the drop
+(0.448% and 0.449%) equal the start's within 0.01 mW and 0.01 ps. The
+own checks on ECO 2's top passed but the top's spare-cell check, which
+failed on its plan of 38 clusters where the top has 39 (commit b0858e2
+sets 39). The spare-cell map lists ``spare00_ao21_0`` as the one used
+cell of both levels.
 
 Checks seen to fail
 -------------------

@@ -232,3 +232,19 @@ What changed since the trials:
   the north and south edges, each moved by at most 0.384 um. The tile's
   pin script keeps its M5 pins clear of the M5 straps, which stand closer
   in the grade's grid.
+
+Spare cells, release 1.6
+------------------------
+
+The grade's top is laid out again with 39 spare clusters
+(``doc/floorplan.rst``) over the grade's tile with spares. In the clean
+clone's ``make signoff`` at commit 61194ac (``runs/signoff-runs.rst``) it
+reads +40.4 ps of setup and +16.3 ps of hold in sign-off, 78.38 mW on the
+virus, 1,372.0 um2 of cells (release 1.5's grade: +30.9 / +16.8 ps,
+84.44 mW, 1,331.7 um2), SLVT 3.9%, and keeps release 1.4's slot
+(``frozen`` passes). It fails sign-off's slew limit on the tiles'
+``test_mode`` pins (261 ps against 202 ps), which the flow does not repair
+because the constraints hold ``test_mode`` at 0 by case analysis. That
+miss is open. The layout picture of ECO 2's top, which differs from this
+one in five nets, is ``runs/images/fabric983_eco2_routed.png``.
+

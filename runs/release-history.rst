@@ -7,16 +7,28 @@ levels has been frozen since commit 75532c8, and the sources of release 1.3
 are those of every later release, with ECO 1 applied as patches from
 ``eco/``.
 
-Release 1.5
------------
+Toward release 1.6 (not released)
+---------------------------------
+
+The main branch builds the 983.04 MHz grade again with spare cells at both
+levels (39 clusters at the top, 8 in the tile), takes the grade's tile back
+under the release's 58% ceiling, and makes ECO 2 (``STATUS[2]`` reads
+``FIRST_DROP[31]``) a metal-only change wired from the top's spare cells
+(``fabric-983-eco2``). Release 1.4 is unchanged. Release 1.5's grade
+layouts, which have no spares, stay buildable from commit b9ee4ee, and
+their figures stay below. In the clean-clone ``make signoff`` at commit
+61194ac (``runs/signoff-runs.rst``) both grade tops failed sign-off's slew
+limit on the tiles' ``test_mode`` pins, so release 1.6 is not reached.
+
+Release 1.5 (commit b9ee4ee)
+----------------------------
 
 Release 1.5 adds the 983.04 MHz speed grade (``tile-983``, ``fabric-983``)
 beside release 1.4, whose sources, flow and figures are unchanged, and
 closes the findings of release 1.4's review. On a clean clone of commit
 dc1487c with an empty ``build/``, ``make signoff`` took 88 minutes and
 ``make release`` 73 minutes, and every configuration passed both
-(``runs/signoff-runs.rst``). The release commit is the one whose README
-names release 1.5.
+(``runs/signoff-runs.rst``).
 
 Release 1.4 (commit 2184ffa)
 ----------------------------

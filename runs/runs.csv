@@ -37,3 +37,6 @@ r15-fabric,fabric,80,release 1.5: clean-clone make signoff PASS; released top un
 r15-fabric-eco1,fabric,80,release 1.5: clean-clone make signoff PASS; ECO 1 unchanged,30.9 (sign-off; both clocks),0,see fabric_clk,16.6 (sign-off),incremental route clean,0,68229 die; SLVT 4.1%,dc1487c,signoff-runs.rst
 r15-tile-983,tile,80,release 1.5: 983.04 MHz grade; clean-clone make signoff PASS,27.9 (sign-off; both clocks),0,see fabric_clk,4.7 (sign-off),GR one edge within free tracks,0,6390 die; 58.49% routed; SLVT 5.5%,dc1487c,tile-983.rst
 r15-fabric-983,fabric,80,release 1.5: 983.04 MHz grade over eight tile-983; clean-clone make signoff PASS; frozen slot 0 changes,30.9 (sign-off; both clocks),0,see fabric_clk,16.8 (sign-off),none,0,68229 die; SLVT 3.8%,dc1487c,fabric-983.rst
+s9-tile-983,tile,80,spare cells; 2.5 um M5 grid; placement without swelling; clean-clone make signoff PASS,33.4 (sign-off; both clocks),0,see fabric_clk,4.9 (sign-off),GR within free tracks,0,6390 die; 57.91% routed; SLVT 7.1%,61194ac,tile-983.rst
+s9-fabric-983,fabric,80,spare cells (39 clusters); clean-clone make signoff FAIL on electrical (test_mode slew),40.4 (sign-off; both clocks),0,see fabric_clk,16.3 (sign-off),none,0,68229 die; SLVT 3.9%,61194ac,signoff-runs.rst
+s9-fabric-983-eco2,fabric,80,ECO 2 metal only on spares; 5 nets rerouted; frozen pass; sign-off FAIL on electrical (inherited),40.4 (sign-off; both clocks),0,see fabric_clk,16.3 (sign-off),route alone clean,0,68229 die; 0 cells changed,61194ac,eco2.rst

@@ -530,3 +530,79 @@ inside a tile. No window or clock cell is a hot spot at either level of
 either grade; the grade's worst tile at the top stands at 6.65 mV against
 its threshold of 7.00 mV. CI on another clean clone of dc1487c with an
 empty ``HOME``, beside ``make signoff``: 33 passed, 0 failed in 813 s.
+
+Release 1.6, clean clone
+------------------------
+
+A clean clone of the project stands beside its folder, where sign-off
+finds the locked files, so each run judged ``lock`` with the rest. With an
+empty ``build/`` linked to a folder under ``/var/cache``, ``make signoff``
+was started at commit c3e8e67. It passed ``tile``, ``fabric`` and every
+own check on the released top, and then failed every later step: the
+disk filled while ECO 1's fault runs copied the project, and every run
+after that stopped on a write. Space was freed, the clone was brought to
+commit 61194ac, whose changes since c3e8e67 are ECO 2's bench patch and
+design file, CI, the hand-off, a guard test case and documents, and the
+loop of ``make signoff`` ran again from ``signoff-eco1`` on, over the
+results already built::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, check-targets, ir-maps, ir-budget, hot-spots
+    SIGNOFF PASS fabric-eco1: 31 passed; not applicable: antenna, rebuilt, record
+    own: pass  the same checks on the ECO's top; test-eco1 pass
+    SIGNOFF PASS tile-983: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL fabric-983 (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, record
+    own: pass  the same checks at 983.04 MHz, check-floorplan-tile and check-spares-tile; FAIL check-spares-fabric
+    SIGNOFF FAIL fabric-983-eco2 (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, record
+    own: pass  the same checks on ECO 2's top; FAIL check-spares-fabric
+    own: pass  test-check-spares-983, test-check-spares-fabric-983, test-eco2-guard, test-eco2-checks, test-slot-clock
+
+The tile, the released top and ECO 1's top gave the figures of release
+1.4 again, now with ``lock`` judged. The loop from ``signoff-eco1`` on
+took 76 minutes.
+
+Both grade tops fail one check, the slew limit of sign-off's
+``electrical`` group at three tile pins of ``test_mode``::
+
+    fail slew/func/SS: 3 pins over; worst u_tile_0/test_mode 0.2612 ns (at most 0.2021), u_tile_6/test_mode 0.2427 ns (at most 0.2021)
+
+The constraints hold ``test_mode`` at 0 by case analysis, so the flow's
+repair leaves that net alone, while sign-off checks its slew. The top of
+release 1.5 over its own tile stayed under the limit. The own spare-cell
+check of the top failed on its plan: ``flow/fabric/config_983.mk`` named
+38 clusters, counted on a top laid over an earlier build of the grade's
+tile, and over the final tile the placement makes 39::
+
+    check_spares: FAIL  top spare cells named spare<NN>_<kind>_<i> in clusters 00 to 37 spare38_tielo_0, ...
+
+With the plan set to 39 (commit b0858e2), the same top rebuilt in the
+project's folder passed the check (worst 28.90 um of 30 um).
+
+=======================================  ============  ============  ===============
+Figure                                   tile-983      fabric-983    fabric-983-eco2
+=======================================  ============  ============  ===============
+setup, worst, SS                         +33.4 ps      +40.4 ps      +40.4 ps
+hold, worst, FF                          +4.9 ps       +16.3 ps      +16.3 ps
+cell area                                3,474.4 um2   1,372.0 um2   1,372.0 um2
+virus power, TT                          9.00 mW       78.38 mW      78.38 mW
+leakage, TT                              0.051 mW      0.023 mW      0.023 mW
+drop, VDD / VSS                          0.289 /       0.448 /       0.448 /
+                                         0.230%        0.449%        0.449%
+summed at 1.25 times, VDD / VSS                                      0.922 / 0.848%
+worst swap acknowledge                   21.63         21.63         21.63 cycles
+mutants, all / control                   30 / 20       30 / 20       30 / 20
+cells added, removed, resized, moved                                 0, 0, 0, 0
+nets rerouted                                                        5 (at most 5)
+=======================================  ============  ============  ===============
+
+Against release 1.5's grade (``tile-983`` +27.9 / +4.7 ps, 3,509.4 um2,
+9.74 mW; ``fabric-983`` +30.9 / +16.8 ps, 1,331.7 um2, 84.44 mW), the
+tile with its spares, the 2.5 um grid and the placement without swelling
+uses 35 um2 less and 0.74 mW less on the virus, and the top 40 um2 more,
+of which the spares take 50.3 um2. Release 1.5's leakage was not
+recorded. Flat timing of ECO 2's top reads +19.9 ps of setup and +5.4 ps
+of hold inside a tile. No window, clock cell or tile is a hot spot (the
+worst tile at the top 6.16 mV against 7.00 mV). CI on a clean clone of
+commit 4f27ee6 with an empty ``HOME``, beside the loop and a layout run:
+40 passed, 0 failed in 1,657 s.

@@ -22,19 +22,37 @@ fabric-983,bench_clamp_cycles_shortest,3
 fabric-983,bench_cycles_per_frame,1
 fabric-983,bench_swap_ack_cycles,19.66
 fabric-983,bench_virus_start_ns,373.615
-fabric-983,cell_area_um2,1331.74
+fabric-983,cell_area_um2,1372.02
 fabric-983,core_area_um2,68229
 fabric-983,die_area_um2,68229
 fabric-983,excepted_endpoints,756
 fabric-983,exceptions,33
-fabric-983,hold_slack_ns,0.016831
+fabric-983,hold_slack_ns,0.016324
 fabric-983,max_delays_ns,2.0255
 fabric-983,period_ns,1.01725
-fabric-983,power_mw,84.4368
-fabric-983,setup_slack_ns,0.030878
-fabric-983,synth_cells,4215
-fabric-983,timed_endpoints,6802
-fabric-983,wire_length_um,150654
+fabric-983,power_mw,78.3771
+fabric-983,setup_slack_ns,0.040362
+fabric-983,synth_cells,4224
+fabric-983,timed_endpoints,6838
+fabric-983,wire_length_um,150298
+fabric-983-eco2,bench_clamp_cycles_longest,3
+fabric-983-eco2,bench_clamp_cycles_shortest,3
+fabric-983-eco2,bench_cycles_per_frame,1
+fabric-983-eco2,bench_swap_ack_cycles,19.66
+fabric-983-eco2,bench_virus_start_ns,373.615
+fabric-983-eco2,cell_area_um2,1372.02
+fabric-983-eco2,core_area_um2,68229
+fabric-983-eco2,die_area_um2,68229
+fabric-983-eco2,excepted_endpoints,756
+fabric-983-eco2,exceptions,33
+fabric-983-eco2,hold_slack_ns,0.016323
+fabric-983-eco2,max_delays_ns,2.0255
+fabric-983-eco2,period_ns,1.01725
+fabric-983-eco2,power_mw,78.3772
+fabric-983-eco2,setup_slack_ns,0.040353
+fabric-983-eco2,synth_cells,4491
+fabric-983-eco2,timed_endpoints,6838
+fabric-983-eco2,wire_length_um,150372
 fabric-eco1,bench_clamp_cycles_longest,3
 fabric-eco1,bench_clamp_cycles_shortest,3
 fabric-eco1,bench_cycles_per_frame,1
@@ -76,16 +94,16 @@ tile-983,bench_clamp_cycles_shortest,3
 tile-983,bench_cycles_per_frame,1
 tile-983,bench_swap_ack_cycles,19.66
 tile-983,bench_virus_start_ns,373.615
-tile-983,cell_area_um2,3509.35
+tile-983,cell_area_um2,3474.36
 tile-983,core_area_um2,6039.88
 tile-983,die_area_um2,6390.15
 tile-983,excepted_endpoints,8448
 tile-983,exceptions,12
-tile-983,hold_slack_ns,0.004683
+tile-983,hold_slack_ns,0.004922
 tile-983,max_delays_ns,1.5255
 tile-983,period_ns,1.01725
-tile-983,power_mw,9.74394
-tile-983,setup_slack_ns,0.027862
+tile-983,power_mw,9.00404
+tile-983,setup_slack_ns,0.033402
 tile-983,synth_cells,21544
-tile-983,timed_endpoints,17754
-tile-983,wire_length_um,180782
+tile-983,timed_endpoints,17770
+tile-983,wire_length_um,171343

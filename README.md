@@ -20,6 +20,57 @@ The specification is in `doc/`: start with `doc/interface.rst` and
 hot-spot thresholds, and `doc/integration.rst` tells chip integration what
 it gets and what it must provide.
 
+## Toward release 1.6 (open)
+
+The main branch now builds the 983.04 MHz grade again with spare cells at
+both levels, and ECO 2 (`STATUS[2]` reads `FIRST_DROP[31]`) as a metal-only
+change wired from the top's spare cells (`fabric-983-eco2`). Release 1.5's
+grade layouts, which have no spares, are built from commit b9ee4ee. Release
+1.4 is unchanged. Release 1.6 is not reached: in a clean clone of commit
+61194ac beside the project's folder, where sign-off judges the locked
+files, `make signoff` gave (`runs/signoff-runs.rst`):
+
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF PASS fabric-eco1: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS tile-983: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL fabric-983 (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, record
+    SIGNOFF FAIL fabric-983-eco2 (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, record
+    own: pass  every check on the released top and ECO 1's top, and on the grade's tile, top and ECO 2's top but check-spares-fabric
+    own: pass  test-check-spares-983, test-check-spares-fabric-983, test-eco2-guard, test-eco2-checks, test-slot-clock
+
+What is open for release 1.6:
+
+- `fabric-983` fails sign-off's slew limit on the tiles' `test_mode` pins
+  (261 ps against 202 ps at SS, `u_tile_0` and `u_tile_6`). The
+  constraints hold `test_mode` at 0 by case analysis, so the flow's repair
+  leaves that net's slew alone, which sign-off checks all the same; the
+  top laid out over release 1.5's tile did not reach the limit. ECO 2's
+  top, which keeps every cell of it, inherits it.
+- the top's spare-cell plan named 38 clusters, taken from a top laid out
+  over an earlier build of the grade's tile; over the final tile the
+  placement makes 39, and commit b0858e2 sets the plan to 39
+  (`check-spares-fabric` passes on that top)
+- ECO 2 itself met its goals: one spare AO21 12.3 um from the read data
+  register, 5 nets rerouted, 0 cells added, removed, resized or moved,
+  `frozen` with V4 and above held passing, and every other check of
+  `fabric-983-eco2` passing (`runs/eco2.rst`); its verdict fails only on
+  the slew that it inherits
+- `make release` and `make handoff` were not run on these layouts
+- the leakage of release 1.5's grade was not recorded, so the spares'
+  leakage cost is given on this release's layouts only
+
+What is closed toward it: the grade's tile with eight spare clusters,
+57.91% of its core (the release's 58% ceiling again), +33.4 ps setup and
++4.9 ps hold in sign-off, the cause of the denser grid's area cost
+(`runs/tile-983-grid.rst`), the routed recovery's landing point
+(`runs/tile-983.rst`), the tile's pins (`doc/integration.rst`), a test
+that sees the top's mutant 9 (`runs/mutant-draws.rst`), review rows M1 to
+M5 (`doc/design_review.rst`), and CI: 40 steps passed, 0 failed in 1,657 s
+on a clean clone of commit 4f27ee6 with an empty HOME, beside `make
+signoff` and a layout run. The section below is release 1.5 as it was
+released.
+
 ## Release 1.5
 
 Release 1.5 is the commit that carries this README. It holds two speed
@@ -146,9 +197,11 @@ the hand-off's figures.
     make eco1-sources        # ECO 1: patched copy of the sources in build/eco1/src
     make eco1                # ECO 1 on the released top: patch, place, route, GDS, pictures
     make routed-tile-983     # the grade's tile, in build/tile983
-    make fabric-983          # the grade's top, in build/fabric983 (after the grade's tile, in a make of its own)
-    make signoff             # all five configurations to GDS, their whole sign-off, then the own checks
-    make release             # the release bars of all five
+    make fabric-983          # the grade's top with spare cells, in build/fabric983 (after the grade's tile, in a make of its own)
+    make eco2-sources        # ECO 2: patched copy of ECO 1's sources in build/eco2/src
+    make eco2                # ECO 2 on the grade's routed top: mapping onto spares, route alone, splice, GDS, checks
+    make signoff             # all six configurations to GDS, their whole sign-off, then the own checks
+    make release             # the release bars of all six
     make handoff             # both grades: databases, GDS, LEF, Liberty, netlists, SPEF, SDC, virus frames, IR maps
     make timing-correlation  # the flow's timing against sign-off's, term by term
     make mutant-proofs       # the equivalent mutant survivors, proved
