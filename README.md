@@ -46,7 +46,11 @@ What is open for release 1.6:
   constraints hold `test_mode` at 0 by case analysis, so the flow's repair
   leaves that net's slew alone, which sign-off checks all the same; the
   top laid out over release 1.5's tile did not reach the limit. ECO 2's
-  top, which keeps every cell of it, inherits it.
+  top, which keeps every cell of it, inherits it. Each tile's `test_mode`
+  pin loads its net with 31 fF. A trial that lifted the case analysis for
+  a `repair_design` ahead of global route left 255 ps and 226 ps, since
+  the flow's timer still found no violation there; the fix to try next
+  is a buffer placed at each tile's `test_mode` pin
 - the top's spare-cell plan named 38 clusters, taken from a top laid out
   over an earlier build of the grade's tile; over the final tile the
   placement makes 39, and commit b0858e2 sets the plan to 39
