@@ -305,3 +305,6 @@ include scripts/signoff_checks.mk
 include scripts/signoff.mk
 include scripts/correlation.mk
 include tools/mutant_proofs.mk
+
+# Probes of run records
+include runs/probes/probes.mk
