@@ -240,12 +240,14 @@ A second review of the plan worked four more cases through it.
      - A ``reg_req`` held high through a configuration reset either swapped
        again or hung, and the plan did not choose.
      - serious
-     - A request already high on the last edge of the reset is answered
-       once with ``reg_err`` and no effect. A request that rises after it
-       is a normal access.
+     - A stale request, as :doc:`interface` defines it under "Register
+       port", is answered once with ``reg_err`` and no effect. Any other
+       request is a normal access.
      - Bench run ``cfg_reset`` (swap write held through the reset: one
        sequence only, one ``reg_err``). Murphi model ``swap_handshake``.
-       Result: both pass.
+       Result: both pass. No bench case samples a first request on the
+       edge on which the domain leaves reset, and the model answers such a
+       request as stale (:doc:`protocol_model`, "Decisions").
    * - S4
      - One shared drop flag, cleared after reloading region 1, let
        region 5 swap in with a stale slot that had also failed its CRC.

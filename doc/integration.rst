@@ -179,10 +179,33 @@ Signal             What the chip must provide
 =================  =========================================================
 
 The two clocks are asynchronous to each other in functional mode. The
-fabric assumes no phase or frequency relation between them, because every
-crossing is synchronised inside. The constraints take a setup uncertainty
-of 34.88 ps on ``fabric_clk`` and 60 ps on ``cfg_clk``, and a hold
-uncertainty of 8 ps on both. In scan shift both clocks run at 10 ns with a
+fabric assumes no phase relation between them, because every crossing is
+synchronised inside. It needs one frequency relation: 7 ``fabric_clk``
+periods must be shorter than 17 ``cfg_clk`` periods, so with ``cfg_clk``
+at 2.0 ns the ``fabric_clk`` period must be shorter than 4.857 ns
+(faster than 205.9 MHz). The periods of the two grades, 1.16257 ns and
+1.01725 ns, are 4.2 and 4.8 times shorter.
+
+The limit serves a configuration reset during a swap. The reset drops the
+swap request, but a sequence that the fabric side has already started
+runs on, and its acknowledge rises 7 fabric periods after the fabric
+edge that first saw the request. That edge can come as late as two
+``cfg_clk`` cycles after the first ``cfg_clk`` edge after ``cfg_rst_n``
+falls, where the internal reset drops the request. The port's earliest
+next swap check is on the 22nd ``cfg_clk`` edge after ``cfg_rst_n`` rises,
+for a ``SWAP`` write sampled on the 19th (see :doc:`interface`, "Register
+port"), and it sees the acknowledge as the 20th edge sampled it: 17
+cycles after the fabric side's last chance to see the request, for a
+reset pulse that ends before the next ``cfg_clk`` edge. An acknowledge
+that arrives after that sample is taken for the new swap's: the new swap
+completes with ``reg_err`` = 0 before a sequence of its own could reach
+F4, so its ``reg_ack`` no longer means that the regions of its mask have
+taken their shadow planes. A probe at ``W`` = 80 and 48 saw no such
+failure at 4.75 ns and failures from 4.875 ns, and from 5.25 ns when the
+second write is sampled on the 20th edge (``runs/cfg-reset-swap.rst``).
+
+The constraints take a setup uncertainty of 34.88 ps on ``fabric_clk`` and
+60 ps on ``cfg_clk``, and a hold uncertainty of 8 ps on both. In scan shift both clocks run at 10 ns with a
 setup uncertainty of 300 ps.
 
 After ``cfg_rst_n`` rises, wait for ``s_axis_tready`` to rise before the

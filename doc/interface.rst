@@ -202,22 +202,34 @@ The register port uses a four-phase handshake on ``cfg_clk``.
 
 An access starts on the edge that samples ``reg_req`` high while ``reg_ack``
 is low. A read or a plain write raises ``reg_ack`` on that same edge. A
-region identifier read can take longer (see `Region identifiers`_), and a
-swap write completes as described under `Swap`_.
+region identifier read completes one edge later or more (see
+`Region identifiers`_), and a swap write completes as described under
+`Swap`_.
 
-The configuration domain leaves reset on the edge on which
-``s_axis_tready`` rises, at least 18 ``cfg_clk`` edges after ``cfg_rst_n``
-rises. Wait for it before the first access. A ``reg_req`` that is already
-high on the last edge of a configuration reset is not a new access. The port completes it once, with ``reg_err`` = 1
-and no effect, and then follows the handshake as usual. A request that
-rises after the reset has ended is a normal access.
+Count the ``cfg_clk`` edges after a configuration reset from the first
+edge that samples ``cfg_rst_n`` high, which is edge 1. The configuration
+domain is in reset up to and including edge 18, and leaves it on edge 19,
+on which ``s_axis_tready`` rises unless that edge samples a ``SWAP`` write.
+Wait for ``s_axis_tready`` before the first access.
+
+* A ``reg_req`` that is high on edge 18 is not a new access. The port
+  completes it once, on edge 19, with ``reg_err`` = 1, read data 0 and no
+  effect, and then follows the handshake as usual. This includes a request
+  held high through the reset.
+* A request first sampled on edge 19 or later is a normal access. A
+  ``SWAP`` write sampled on edge 19 holds ``s_axis_tready`` at 0 from that
+  edge until its ``reg_ack``.
+
+Elsewhere this document calls a request of the first kind stale.
 
 Registers
 ~~~~~~~~~
 
 Addresses are byte addresses of 32-bit registers. An address that is not
 in the table, or not a multiple of 4, completes with ``reg_err`` = 1, read
-data 0 and no effect. A write to a read-only register does the same.
+data 0 and no effect. A write to a read-only register does the same. Every
+write, plain or to ``SWAP``, with or without an error, completes with read
+data 0.
 
 =======  ===============  ======  =============================================
 Address  Name             Access  Contents
@@ -230,20 +242,24 @@ Address  Name             Access  Contents
                                   `Drop status`_), ``[15:8]`` drop flags,
                                   rest 0
 0x08     ``SWAP``         WO      write ``[7:0]`` region mask: start a swap;
+                                  bits ``[31:8]`` of the write are ignored;
                                   reads return 0
-0x0C     ``DROP``         RW1C    ``[7:0]`` drop flags; write 1 to clear a flag
-0x10     ``CRC_ERRORS``   RC      frames dropped for a CRC mismatch; any write
-                                  clears
-0x14     ``ADDR_ERRORS``  RC      frames dropped for a slot out of range; any
-                                  write clears
-0x18     ``FRAMES``       RC      frames written to a shadow plane; any write
-                                  clears
+0x0C     ``DROP``         RW1C    ``[7:0]`` drop flags; write 1 to clear a flag;
+                                  bits ``[31:8]`` of a write are ignored
+0x10     ``CRC_ERRORS``   WC      frames dropped for a CRC mismatch
+0x14     ``ADDR_ERRORS``  WC      frames dropped for a slot out of range
+0x18     ``FRAMES``       WC      frames written to a shadow plane
 0x1C     ``FIRST_DROP``   RO, RC  first frame dropped since the last read (from
                                   release 1.4, see `First dropped frame`_)
 0x20     ``REGION_ID0``   RO      ``[15:0]`` region 0 identifier
 0x24 to  ``REGION_ID1``   RO      regions 1 to 7, at 0x20 + 4 r
 0x3C     to ``7``
 =======  ===============  ======  =============================================
+
+Access codes: RO, read only; WO, write only; RW1C, a read returns the
+flags and a write of 1 clears a flag; WC, a read returns the count and
+clears nothing, and any write clears the count, whatever its data; RC, a
+read that completes with ``reg_err`` = 0 clears the register.
 
 ``SWAP`` is write-only, so a read of it is a normal read that returns 0.
 ``STATUS[1]`` is 1 while the internal swap request or its synchronised
@@ -303,9 +319,8 @@ The configuration reset clears the register and the position count, and
 the fabric reset leaves both alone. A frame accepted before ``cfg_rst_n``
 falls is checked before the internal reset acts, so its drop is recorded
 and then cleared with the counters. After a configuration reset the
-register reads 0. A ``reg_req`` that is already high on the last edge of
-the reset completes with ``reg_err`` = 1, as described under
-`Register port`_, and does not clear the register.
+register reads 0. A stale request (see `Register port`_) completes with
+``reg_err`` = 1 and does not clear the register.
 
 To resend after a drop, stop the stream, read ``FIRST_DROP``, and resend
 every frame from its position onwards in the same order, counting positions
@@ -365,12 +380,13 @@ Drop checked on a ``FIRST_DROP`` read     ``STATUS[2]`` is 1 after the edge,
 ``STATUS`` read and a drop checked        The read returns bit 2 as it stood
                                           before the edge and clears nothing.
                                           Bit 2 is 1 from the next edge on.
-Register read while ``cfg_rst_n`` is low  No access completes. A ``reg_req``
-                                          still high on the last edge of the
-                                          reset completes with ``reg_err`` = 1,
-                                          read data 0 and no effect.
-                                          ``STATUS[2]`` reads 0 after the reset
-                                          until a new drop is recorded.
+Register read while ``cfg_rst_n`` is low  No access completes. A request
+                                          that is stale after the reset (see
+                                          `Register port`_) completes with
+                                          ``reg_err`` = 1, read data 0 and no
+                                          effect. ``STATUS[2]`` reads 0 after
+                                          the reset until a new drop is
+                                          recorded.
 ========================================  ======================================
 
 Swap
@@ -440,8 +456,11 @@ Region identifiers
 Each region's configuration holds a 16-bit identifier. A copy of each, on
 ``cfg_clk``, is reloaded from the live plane on every edge on which no swap
 is pending, the configuration domain is not in reset, and the swap
-acknowledge is seen low. A read of ``REGION_ID`` r waits until the copy has
-been reloaded at least once under those conditions, so a read always
+acknowledge is seen low. A read of ``REGION_ID`` r completes on the edge
+after the first edge on which the copies reload, counting a reload on the
+edge that samples the read, and returns the copy as reloaded on that edge.
+So it completes one edge after the edge that samples it when the copies
+reload there, and later when it waits for the conditions. A read always
 returns the identifier of the last completed swap, including a read that
 starts right after ``reg_ack`` of a swap.
 

@@ -256,11 +256,15 @@ the same edge. ``test_mode`` bypasses both synchronisers.
 
 The configuration domain learns of the fabric reset through a two-flop
 synchroniser on the fabric's internal reset, which lasts at least 16 fabric
-cycles and so cannot be missed.
+cycles and so cannot be missed. Neither this synchroniser nor the
+acknowledge synchroniser of the swap handshake has a reset: through a
+configuration reset both keep following the fabric side's levels.
 
-After a configuration reset the port waits for ``reg_req`` to be sampled
-low once before it treats a high level as a new access. A level that is
-high at the end of the reset is answered with ``reg_err``.
+The register port keeps the level of ``reg_req`` that the last edge of the
+internal reset samples (edge 18 in the count of :doc:`interface`,
+"Register port") and answers a high level there once, on the first edge
+out of reset, with ``reg_err``. A request first sampled on that edge or
+later is a normal access.
 
 Crossings
 ~~~~~~~~~

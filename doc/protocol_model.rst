@@ -153,14 +153,19 @@ Resets and timing
 -----------------
 
 The models have no clock ratio. Only the reset durations depend on the
-specification's 16-cycle rule, and each is modelled as the settling that
-the rule guarantees.
+specification's 16-cycle rule, and each is modelled as a settling that the
+design provides.
 
 * A configuration reset is released only after the fabric side has settled
   (no sequence, acknowledge low, the fall of the request delivered). The
-  internal reset lasts at least 16 ``cfg_clk`` cycles (32 ns). A sequence
-  whose request rose just before the reset has its acknowledge back low at
-  the port within about 20 ns.
+  design does not wait for that. A sequence whose request the reset drops
+  runs on to its acknowledge, and the port's earliest next swap check
+  samples the acknowledge 17 ``cfg_clk`` cycles after the fabric side's
+  last chance to see the request. The sequence's acknowledge is in time
+  for that check when 7 ``fabric_clk`` periods are shorter than 17
+  ``cfg_clk`` periods, the limit that :doc:`integration` gives under
+  "Clocks and resets". The models assume the settling and do not check
+  that limit.
 * A fabric reset is released only after the port has seen it and answered
   the swap that was pending when the reset began. The reset lasts at least
   16 fabric cycles (18.6 ns). The port sees it within three ``cfg_clk``
@@ -177,25 +182,44 @@ completes.
 Decisions
 ---------
 
-The models fix these points, which the specification leaves open. The RTL
-should follow them, or the models must change.
+The models fix these points, which the specification leaves open. Each
+item says what the design does. Where a model does otherwise, the item
+says so and what the model then leaves unchecked.
 
 * The internal request falls on the edge on which ``reg_ack`` rises, after
   success or error.
-* The fabric reset sets the request synchroniser. The start register fires
-  on the edge after the synchronised request rises from a sampled low, so
-  "seen low first" needs a real sample.
+* The fabric reset sets the register that holds the last synchronised
+  request level, and the request synchroniser itself has no reset. The
+  start register fires on the edge after the synchronised request rises
+  from a sampled low, so "seen low first" needs a real sample. The message
+  model instead sets its synchronised view of the request high and
+  disarms the start, which has the same effect on the start.
 * The port answers a pending swap with ``reg_err`` = 1 on the edge after the
   synchronised fabric reset is high. If the synchronised acknowledge rises
   on the same edge, the reset wins.
 * "In reset" for the swap check means the synchronised state on the check
   edge.
-* The configuration reset clears the acknowledge and fabric reset
-  synchronisers of the configuration side. The port samples ``reg_req`` on
-  the first edge after the reset and answers a high level as stale.
+* The acknowledge and fabric reset synchronisers of the configuration side
+  have no reset and keep following the fabric side's levels through a
+  configuration reset. The message model clears them with the reset, which
+  gives the same levels only because it releases the reset after the
+  fabric side has settled (see `Resets and timing`_).
+* The port keeps the level of ``reg_req`` on the last edge of the internal
+  reset, the 18th ``cfg_clk`` edge after ``cfg_rst_n`` rises, and answers
+  a high level there once, on the 19th edge, with ``reg_err`` = 1 and no
+  effect. A request first sampled on the 19th edge or later is a normal
+  access (:doc:`interface`, "Register port"). The message model answers as
+  stale any high level that its first edge out of reset samples, so it
+  does not check an access first sampled on the 19th edge.
 * The identifier copies reload on every edge with the request low and the
-  acknowledge seen low. A ``REGION_ID`` read completes on the first such
-  edge after it is sampled.
+  acknowledge seen low. A ``REGION_ID`` read completes on the edge after
+  the first reload edge, counting a reload on the edge that samples it, and
+  returns the copy as reloaded on that edge (:doc:`interface`, "Region
+  identifiers"). The message model completes the read on the first reload
+  edge after the sampling edge: the same edge when the copies reload on
+  the sampling edge, one edge earlier when the read waits. It has no
+  identifier data, and checks that no copy reloads while a live plane may
+  change.
 * The tile input register writes its frame on the first edge of the
   configuration reset, because its write enable is the valid bit from before
   that edge.
@@ -230,19 +254,22 @@ Findings
        During the 16 edges of the synchroniser you raise ``reg_req`` for a
        swap write. The first edge out of reset samples it high and answers
        it as stale with ``reg_err`` = 1, and the write has no effect. The
-       end of a configuration reset is not visible at the ports, so you
-       can't tell "a request that rises after the reset has ended" from
-       one that rises during it. (``swap_handshake_reset_end``)
-     - The interface states ("Register port", "Configuration reset
-       alone") that the domain stays in reset until ``s_axis_tready``
-       rises. With the plan's synchroniser that is the 19th edge after
-       ``cfg_rst_n`` rises (16 edges, two ordinary flops, then the ready
-       register). A request raised before then is answered with
-       ``reg_err`` = 1 and has no effect, so you wait for
+       ports show no end of the reset before that edge, so "a request that
+       rises after the reset has ended" can't be told from one that rises
+       during it. (``swap_handshake_reset_end``)
+     - The interface ("Register port") counts the edges: the domain is
+       in reset up to the 18th ``cfg_clk`` edge after ``cfg_rst_n`` rises
+       (16 synchroniser edges, then two ordinary flops) and leaves it on
+       the 19th, on which ``s_axis_tready`` rises unless that edge samples
+       a ``SWAP`` write. A ``reg_req`` high on the 18th edge is answered on
+       the 19th with ``reg_err`` = 1 and no effect. A request first sampled
+       on the 19th edge or later is a normal access. You wait for
        ``s_axis_tready`` before your first access.
-     - Raise ``reg_req`` on the first cycle after ``cfg_rst_n`` rises and
-       expect ``reg_err`` = 1 with no effect. Then raise it on the first
-       cycle after ``s_axis_tready`` rises and expect a normal access.
+     - Raise ``reg_req`` on the first cycle after ``cfg_rst_n`` rises, so
+       that it is high on the 18th edge, and expect ``reg_err`` = 1 with no
+       effect. Then raise it on the first cycle after ``s_axis_tready``
+       rises and expect a normal access. No bench case samples a first
+       request on the 19th edge.
    * - 2
      - ``cfg_rst_n`` falls and the internal reset acts. The synchroniser
        output rises and opens the gate on ``s_axis_tready``, while its two
