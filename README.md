@@ -42,7 +42,8 @@ files, `make signoff` gave (`runs/signoff-runs.rst`):
 What is open for release 1.6:
 
 - `fabric-983` fails sign-off's slew limit on the tiles' `test_mode` pins
-  (261 ps against 202 ps at SS, `u_tile_0` and `u_tile_6`). The
+  (261 ps against 202 ps at SS, `u_tile_0` and `u_tile_6`), and
+  `signoff/pending` lists it for both grade tops with its figures. The
   constraints hold `test_mode` at 0 by case analysis, so the flow's repair
   leaves that net's slew alone, which sign-off checks all the same; the
   top laid out over release 1.5's tile did not reach the limit. ECO 2's
@@ -63,6 +64,26 @@ What is open for release 1.6:
 - `make release` and `make handoff` were not run on these layouts
 - the leakage of release 1.5's grade was not recorded, so the spares'
   leakage cost is given on this release's layouts only
+- no bench case samples a first register request on the 19th `cfg_clk`
+  edge after `cfg_rst_n` rises, which the design performs as a normal
+  access; the message model answers such a request as stale, and
+  completes a `REGION_ID` read that waits one edge earlier than the
+  design (`doc/protocol_model.rst`, "Decisions")
+- the fabric clock limit for a configuration reset during a swap rests on
+  edge counts and a probe outside CI (`runs/cfg-reset-swap.rst`); the
+  protocol models assume it and do not check it
+
+The specification now states, each in one place: the `cfg_clk` edge that
+makes a register request stale after a configuration reset (the 18th
+after `cfg_rst_n` rises; a request first sampled on the 19th is a normal
+access), the frequency relation that a configuration reset during a swap
+needs (7 `fabric_clk` periods shorter than 17 `cfg_clk` periods, 4.857 ns
+at 500 MHz, `doc/integration.rst`; probe in `runs/cfg-reset-swap.rst` at
+commit f9f3cfd), the counters' access code (WC: a read clears nothing, any
+write clears), read data 0 for every write, the ignored bits `[31:8]` of
+`SWAP` and `DROP` writes, and the edge on which a `REGION_ID` read
+completes. The plan and the protocol models say that the configuration
+side's acknowledge and fabric reset synchronisers have no reset.
 
 What is closed toward it: the grade's tile with eight spare clusters,
 57.91% of its core (the release's 58% ceiling again), +33.4 ps setup and
