@@ -638,8 +638,9 @@ begin
   cfg_reset := CfgStretch;
 end;
 
--- The release waits for the fabric side to settle, which the 16-cycle
--- stretch guarantees.
+-- The release waits for the fabric side to settle. The design does not
+-- wait: the fabric side settles in time for the port's next swap check
+-- under the clock limit of doc/integration.rst, which this model assumes.
 rule "configuration reset releases"
   cfg_reset = CfgStretch & fabric_quiet()
 ==>
