@@ -93,8 +93,9 @@ What is closed toward it: the grade's tile with eight spare clusters,
 that sees the top's mutant 9 (`runs/mutant-draws.rst`), review rows M1 to
 M5 (`doc/design_review.rst`), and CI: 40 steps passed, 0 failed in 1,657 s
 on a clean clone of commit 4f27ee6 with an empty HOME, beside `make
-signoff` and a layout run. The section below is release 1.5 as it was
-released.
+signoff` and a layout run; after the specification corrections, 40
+passed, 0 failed in 3,108 s on a clean clone of commit df48487 with an
+empty HOME. The section below is release 1.5 as it was released.
 
 ## Release 1.5
 
