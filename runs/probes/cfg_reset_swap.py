@@ -6,8 +6,11 @@ Usage: cfg_reset_swap.py --simulator CMD --out DIR [--jobs N]
 Runs runs/probes/cfg_reset_swap.sv on the fabric RTL at W = 80 and 48, at
 each fabric_clk period below and eight phases, and writes DIR/summary.csv
 with the failures for a second swap first sampled on the 19th and on the
-20th cfg_clk edge after cfg_rst_n rises. Every run must end with its
-PROBE DONE line; a run without one makes the script exit 1.
+20th cfg_clk edge after cfg_rst_n rises, the scenarios in which the rule
+for a reset that falls after edge X + 2 applies and its misses (not every
+region of the first mask swapped), and the scenarios in which the first
+mask swapped in part. Every run must end with its PROBE DONE line; a run
+without one makes the script exit 1.
 """
 import argparse
 import concurrent.futures
@@ -18,12 +21,12 @@ import shlex
 import subprocess
 import sys
 
-PERIODS = [4.5, 4.625, 4.75, 4.875, 5.0, 5.125, 5.25, 5.5, 6.0, 6.25, 6.5]
+PERIODS = [3.0, 3.25, 3.5, 3.75, 3.875, 4.0, 4.125, 4.25, 4.5, 4.625, 4.75, 4.875, 5.0, 5.125, 5.25, 5.5, 6.0, 6.25, 6.5]
 PHASES = [0.1, 0.35, 0.6, 0.85, 1.1, 1.35, 1.6, 1.85]
 WIDTHS = [80, 48]
 SCENARIOS = 500
 DONE = re.compile(r"^PROBE DONE T=(\S+) phase=(\S+) scenarios=(\d+) fails=(\d+) "
-                  r"edge19=(\d+) edge20=(\d+)$")
+                  r"edge19=(\d+) edge20=(\d+) applies=(\d+) misses=(\d+) splits=(\d+)$")
 
 
 def main():
@@ -58,7 +61,7 @@ def main():
                     found = m
         if rc != 0 or not found:
             return job, None
-        return job, (int(found.group(3)), int(found.group(5)), int(found.group(6)))
+        return job, tuple(int(found.group(i)) for i in (3, 5, 6, 7, 8, 9))
 
     jobs = []
     seed = 1
@@ -76,15 +79,18 @@ def main():
                 broken += 1
                 continue
             key = (job[0], job[1])
-            n, f19, f20 = totals.get(key, (0, 0, 0))
-            totals[key] = (n + result[0], f19 + result[1], f20 + result[2])
+            old = totals.get(key, (0, 0, 0, 0, 0, 0))
+            totals[key] = tuple(x + y for x, y in zip(old, result))
     with open(os.path.join(args.out, "summary.csv"), "w", newline="") as f:
         w = csv.writer(f)
-        w.writerow(["W", "fabric_period_ns", "scenarios", "fails_edge19", "fails_edge20"])
-        for (width, period), (n, f19, f20) in sorted(totals.items()):
-            w.writerow([width, period, n, f19, f20])
+        w.writerow(["W", "fabric_period_ns", "scenarios", "fails_edge19", "fails_edge20",
+                    "reset_after_x2", "misses_after_x2", "split_masks"])
+        for (width, period), (n, f19, f20, app, miss, split) in sorted(totals.items()):
+            w.writerow([width, period, n, f19, f20, app, miss, split])
             print(f"W={width} T={period:.3f} ns: {n} scenarios, "
-                  f"{f19} fail with the write on edge 19, {f20} on edge 20")
+                  f"{f19} fail with the write on edge 19, {f20} on edge 20; "
+                  f"reset after X + 2 in {app}, {miss} of them without every region swapped; "
+                  f"{split} masks swapped in part")
     if broken:
         print(f"{broken} probe runs gave no result")
         return 1
