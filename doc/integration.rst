@@ -180,29 +180,34 @@ Signal             What the chip must provide
 
 The two clocks are asynchronous to each other in functional mode. The
 fabric assumes no phase relation between them, because every crossing is
-synchronised inside. It needs one frequency relation: 7 ``fabric_clk``
-periods must be shorter than 17 ``cfg_clk`` periods, so with ``cfg_clk``
-at 2.0 ns the ``fabric_clk`` period must be shorter than 4.857 ns
-(faster than 205.9 MHz). The periods of the two grades, 1.16257 ns and
-1.01725 ns, are 4.2 and 4.8 times shorter.
+synchronised inside. Every rule of :doc:`interface` holds for any
+``fabric_clk`` period from the grade's own, 1.16257 ns or 1.01725 ns, at
+which the timing is closed, up to 3.25 ns (307.7 MHz), with ``cfg_clk`` at
+2.0 ns. The other documents of the fabric refer to this range.
 
-The limit serves a configuration reset during a swap. The reset drops the
-swap request, but a sequence that the fabric side has already started
-runs on, and its acknowledge rises 7 fabric periods after the fabric
-edge that first saw the request. That edge can come as late as two
-``cfg_clk`` cycles after the first ``cfg_clk`` edge after ``cfg_rst_n``
-falls, where the internal reset drops the request. The port's earliest
-next swap check is on the 22nd ``cfg_clk`` edge after ``cfg_rst_n`` rises,
-for a ``SWAP`` write sampled on the 19th (see :doc:`interface`, "Register
-port"), and it sees the acknowledge as the 20th edge sampled it: 17
-cycles after the fabric side's last chance to see the request, for a
-reset pulse that ends before the next ``cfg_clk`` edge. An acknowledge
-that arrives after that sample is taken for the new swap's: the new swap
-completes with ``reg_err`` = 0 before a sequence of its own could reach
-F4, so its ``reg_ack`` no longer means that the regions of its mask have
-taken their shadow planes. A probe at ``W`` = 80 and 48 saw no such
-failure at 4.75 ns and failures from 4.875 ns, and from 5.25 ns when the
-second write is sampled on the 20th edge (``runs/cfg-reset-swap.rst``).
+The upper limit comes from a configuration reset that falls in the
+``cfg_clk`` cycle before a swap check, whether on edge X + 3 or on a later
+edge that waits for an earlier acknowledge. The check still raises the
+internal request, and the internal reset clears it two edges later, so the
+request is high for exactly two ``cfg_clk`` periods, 4.0 ns. Every region
+of the mask swaps only if a ``fabric_clk`` edge samples it in that time
+(:doc:`interface`, "Configuration reset alone"). At the request
+synchroniser's first flop the pulse can be shorter by the difference of
+its rising and falling path delays, each held under 500 ps by the
+constraints. A fabric edge must then fall inside it by the flop's setup
+and hold time, under 0.13 ns at every corner of the kit's rising-edge
+flops, and the clocks' jitter takes up to 0.095 ns more, the constraints'
+setup uncertainties of 60 ps and 34.88 ps. So the period must be shorter
+than 4.0 - 0.5 - 0.13 - 0.095 = 3.275 ns, which is rounded down to
+3.25 ns. The grades' periods are 2.8 and 3.2 times shorter.
+
+The same limit keeps a sequence that such a reset leaves running clear of
+the next swap. Its acknowledge rises 7 fabric periods after the fabric
+edge that first saw the request, 22.75 ns at 3.25 ns, and the port's next
+swap check samples it no earlier than 17 ``cfg_clk`` cycles (34 ns) after
+the last edge on which the fabric side can see the request.
+``runs/cfg-reset-swap.rst`` gives the edge counts and a probe of both
+cases.
 
 The constraints take a setup uncertainty of 34.88 ps on ``fabric_clk`` and
 60 ps on ``cfg_clk``, and a hold uncertainty of 8 ps on both. In scan shift both clocks run at 10 ns with a

@@ -47,9 +47,12 @@ Port              Func period                   Shift period  Reset
 ``cfg_clk``       2.0 ns (500 MHz)              10 ns         ``cfg_rst_n``
 ================  ============================  ============  ================
 
-The two clocks are asynchronous to each other. Everything below holds at
-either grade's fabric period; limits in fabric cycles stay in cycles. Each reset is active low and
-may be asserted and released at any time, without regard to its clock.
+The two clocks are asynchronous to each other. Everything below holds for
+every ``fabric_clk`` period in the range that :doc:`integration` gives
+under "Clocks and resets". Over that range, limits in fabric cycles stay
+in cycles, and a time in ns beside one is for the 860.16 MHz period. Each
+reset is active low and may be asserted and released at any time, without
+regard to its clock.
 Inside the fabric each reset is asserted on an edge of its own clock within
 two cycles, and its release is held for at least 16 cycles of its own
 clock after the port rises. A reset of one domain alone is described under

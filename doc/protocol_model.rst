@@ -162,17 +162,21 @@ design provides.
   runs on to its acknowledge, and the port's earliest next swap check
   samples the acknowledge 17 ``cfg_clk`` cycles after the fabric side's
   last chance to see the request. The sequence's acknowledge is in time
-  for that check when 7 ``fabric_clk`` periods are shorter than 17
-  ``cfg_clk`` periods, the limit that :doc:`integration` gives under
-  "Clocks and resets". The models assume the settling and do not check
-  that limit.
+  for that check, and a request that such a reset cuts short is seen by
+  the fabric side, when the ``fabric_clk`` period is shorter than 3.25 ns,
+  the limit that :doc:`integration` gives under "Clocks and resets". The
+  models assume the settling and do not check that limit.
 * A fabric reset is released only after the port has seen it and answered
   the swap that was pending when the reset began. The reset lasts at least
   16 fabric cycles (18.6 ns). The port sees it within three ``cfg_clk``
   cycles and answers within four more, about 14 ns.
 * The release of a fabric reset reaches the port only after the fabric side
-  has sampled the request once. The port's synchroniser takes at least two
-  ``cfg_clk`` cycles (4 ns). The fabric's takes two fabric cycles (2.3 ns).
+  has sampled the request once. In the design the fabric side's first
+  sample after the release is the level that its synchroniser took before
+  the release. The port sees the release through a synchroniser of its
+  own, and the request can change on the edge after that at the earliest,
+  so the level sampled first is one that the port set before it saw the
+  release, at any fabric clock period.
 
 ``swap_handshake_short_fabric_reset`` drops the second rule and shows why
 it is needed. A short fabric reset during a pending swap goes unseen by the
