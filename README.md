@@ -69,21 +69,21 @@ What is open for release 1.6:
   access; the message model answers such a request as stale, and
   completes a `REGION_ID` read that waits one edge earlier than the
   design (`doc/protocol_model.rst`, "Decisions")
-- the fabric clock limit for a configuration reset during a swap rests on
-  edge counts and a probe outside CI (`runs/cfg-reset-swap.rst`); the
-  protocol models assume it and do not check it
+- the fabric clock limit rests on edge counts, the constraints' bounds,
+  the kit's flop tables and a zero-delay RTL probe outside CI
+  (`runs/cfg-reset-swap.rst`); the protocol models assume it and do not
+  check it
 
-The specification now states, each in one place: the `cfg_clk` edge that
-makes a register request stale after a configuration reset (the 18th
-after `cfg_rst_n` rises; a request first sampled on the 19th is a normal
-access), the frequency relation that a configuration reset during a swap
-needs (7 `fabric_clk` periods shorter than 17 `cfg_clk` periods, 4.857 ns
-at 500 MHz, `doc/integration.rst`; probe in `runs/cfg-reset-swap.rst` at
-commit f9f3cfd), the counters' access code (WC: a read clears nothing, any
-write clears), read data 0 for every write, the ignored bits `[31:8]` of
-`SWAP` and `DROP` writes, and the edge on which a `REGION_ID` read
-completes. The plan and the protocol models say that the configuration
-side's acknowledge and fabric reset synchronisers have no reset.
+The specification now states, each in one place: the edge that makes a
+register request stale after a configuration reset (`doc/interface.rst`,
+"Register port"), the one `fabric_clk` range under which every rule of
+the interface holds (`doc/integration.rst`, "Clocks and resets"), the
+counters' access code, read data for writes, the ignored bits of `SWAP`
+and `DROP` writes (`doc/interface.rst`, "Registers"), and the edge on
+which a `REGION_ID` read completes (`doc/interface.rst`, "Region
+identifiers"). The plan and the protocol models say that the
+configuration side's acknowledge and fabric reset synchronisers have no
+reset.
 
 What is closed toward it: the grade's tile with eight spare clusters,
 57.91% of its core (the release's 58% ceiling again), +33.4 ps setup and
