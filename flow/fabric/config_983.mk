@@ -12,6 +12,11 @@ export SHIFT_SDC_FILE = $(FABRIC_ROOT)/constraints/fabric_983_shift.sdc
 # which leaves placed pins where they are (flow/fabric/grade.mk)
 export PRE_IO_PLACEMENT_TCL = $(FABRIC_BUILD)/slot_pins.tcl
 
+# After the release's steps at global placement, a buffer beside each
+# tile's test_mode pin drives that pin alone, within the slew limit of the
+# tile's view (flow/fabric/test_mode_buffers.tcl)
+export POST_GLOBAL_PLACE_TCL = $(FABRIC_DIR)/global_placed_983.tcl
+
 # Power grid: M7 pairs at a 54th of the tile column pitch (2.056 um at
 # W = 80). At 9.44 mW a tile this took the worst tile's clock node from
 # 7.25 to 6.45 mV, under the top's 6.65 mV (runs/fabric-983.rst).

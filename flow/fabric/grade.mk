@@ -53,7 +53,8 @@ check-bumps-fabric-983: fabric-983-bumps
 FABRIC_983_SLOT_DEF := build/fabric/orfs/results/asap7/fabric/eco1/6_final.def
 
 ifeq ($(FABRIC_CONFIG),$(FABRIC_ROOT)/flow/fabric/config_983.mk)
-$(FABRIC_STAMPS)/place: $(FABRIC_BUILD)/slot_pins.tcl
+$(FABRIC_STAMPS)/place: $(FABRIC_BUILD)/slot_pins.tcl \
+  $(addprefix $(FABRIC_SCRIPTS)/,global_placed_983.tcl test_mode_buffers.tcl)
 
 $(FABRIC_BUILD)/slot_pins.tcl: $(FABRIC_ROOT)/$(FABRIC_983_SLOT_DEF)
 	mkdir -p $(@D)
