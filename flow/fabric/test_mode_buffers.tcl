@@ -37,9 +37,9 @@ foreach inst [$block getInsts] {
     [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
     [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
   lassign [lrange [lindex [lsort -integer -index 0 $steps] 0] 1 2] x y
-  set name "test_mode_[$inst getName]"
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # A netlist may not give a cell and a wire one name
+  set buffer [odb::dbInst_create $block $master "test_mode_buffer_[$inst getName]"]
+  set net [odb::dbNet_create $block "test_mode_[$inst getName]"]
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   set source [$pin getNet]
