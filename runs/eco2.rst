@@ -200,6 +200,23 @@ failed on its plan of 38 clusters where the top has 39 (commit b0858e2
 sets 39). The spare-cell map lists ``spare00_ao21_0`` as the one used
 cell of both levels.
 
+On the top with test-mode buffers
+---------------------------------
+
+The grade's top now has a buffer at each tile's ``test_mode`` pin
+(``runs/fabric-983.rst``, "Test-mode buffers, release 1.6"). ECO 2 ran
+again on that top in the clean clone's ``make signoff`` at commit be31278
+(``runs/signoff-runs.rst``). The map chose the same cell,
+``spare00_ao21_0`` in cluster 00, 12.34 um from the read data register,
+and routed the same 5 nets on M2 to M4 with no violation. Sign-off::
+
+    SIGNOFF PASS fabric-983-eco2: 31 passed; not applicable: antenna, rebuilt, record
+
+Setup (+41.9 ps), hold (+16.1 ps), cell area (1,383.8 um2) and the drop
+(0.448% on VDD, 0.466% on VSS) equal the start's, and the virus reads
+78.38 mW. Every own check on ECO 2's top passed, the spare-cell check
+among them. The picture is ``runs/images/fabric983_eco2_routed.png``.
+
 Checks seen to fail
 -------------------
 

@@ -242,9 +242,47 @@ clone's ``make signoff`` at commit 61194ac (``runs/signoff-runs.rst``) it
 reads +40.4 ps of setup and +16.3 ps of hold in sign-off, 78.38 mW on the
 virus, 1,372.0 um2 of cells (release 1.5's grade: +30.9 / +16.8 ps,
 84.44 mW, 1,331.7 um2), SLVT 3.9%, and keeps release 1.4's slot
-(``frozen`` passes). It fails sign-off's slew limit on the tiles'
-``test_mode`` pins (261 ps against 202 ps), which the flow does not repair
-because the constraints hold ``test_mode`` at 0 by case analysis. That
-miss is open. The layout picture of ECO 2's top, which differs from this
-one in five nets, is ``runs/images/fabric983_eco2_routed.png``.
+(``frozen`` passes). It failed sign-off's slew limit on the tiles'
+``test_mode`` pins (261 ps against 202 ps), which the next section
+mends.
 
+Test-mode buffers, release 1.6
+------------------------------
+
+Each tile's view limits the slew at its ``test_mode`` pin to 202.1 ps at
+SS and loads the pin with 31.0 fF. Both modes hold ``test_mode`` by case
+analysis, so the flow's timer reads no slew on that net: its final report
+counted no slew miss. On a first rebuild with the buffers below but
+without their do-not-touch marks, repair took them out again and rebuilt
+the port's net from BUFx2 to BUFx5 cells that each drove tile pins, and
+sign-off read 251.6 ps at ``u_tile_6/test_mode``.
+
+The grade's hook at global placement (``flow/fabric/global_placed_983.tcl``)
+runs the release's steps and then ``flow/fabric/test_mode_buffers.tcl``,
+which places one BUFx4 2 um outside each tile beside its ``test_mode``
+pin, drives that pin from it alone, and marks the buffer and its output
+net do-not-touch, so that repair keeps them. The port's net reaches the
+eight buffers and the top's own test-mode gates, and repair treats it as
+before. After detailed placement the buffers (``test_mode_buffer_u_tile_0``
+to ``_7``) stand in the spine, their outputs 1.8 to 2.7 um (Manhattan)
+from the tiles' pins, read from the routed database. The release's top
+is not changed.
+
+Rebuilt in the project's folder, 17 checks of sign-off 1.6d run with
+``--only`` all passed, and the electrical check read 97.5 ps at
+``u_tile_6/test_mode``. In the clean clone's ``make signoff`` at commit
+be31278 (``runs/signoff-runs.rst``), whose top is the same layout (equal
+final DEF), every check passed. The verdict, and two of the electrical
+items as the run's ``report.json`` gives them::
+
+    SIGNOFF PASS fabric-983: 31 passed; not applicable: antenna, rebuilt, record
+    electrical: slew/func/SS 0 pins over; worst u_tile_1/test_mode 0.1058 ns (at most 0.2021)
+    electrical: slew/func/FF 0 pins over; worst u_tile_7/test_mode 0.05685 ns (at most 0.191)
+
+The whole run reads 105.8 ps at SS where the run with ``--only`` read
+97.5 ps on the same layout; the cause of that difference was not looked
+into, and both are under the limit. Setup is +41.9 ps and hold +16.1 ps
+(+40.4 and +16.3 ps before), cells take 1,383.8 um2 (1,372.0 before),
+and the virus 78.38 mW as before. The layout picture is
+``runs/images/fabric983_routed.png``, and that of ECO 2's top, which
+differs from it in five nets, is ``runs/images/fabric983_eco2_routed.png``.

@@ -567,9 +567,11 @@ Both grade tops fail one check, the slew limit of sign-off's
 
     fail slew/func/SS: 3 pins over; worst u_tile_0/test_mode 0.2612 ns (at most 0.2021), u_tile_6/test_mode 0.2427 ns (at most 0.2021)
 
-The constraints hold ``test_mode`` at 0 by case analysis, so the flow's
-repair leaves that net alone, while sign-off checks its slew. The top of
-release 1.5 over its own tile stayed under the limit. The own spare-cell
+The constraints hold ``test_mode`` by case analysis, so the flow's timer
+reads no slew on that net, while sign-off checks it; the next section's
+run has a buffer at each tile's pin (``runs/fabric-983.rst``, "Test-mode
+buffers, release 1.6"). The top of release 1.5 over its own tile stayed
+under the limit. The own spare-cell
 check of the top failed on its plan: ``flow/fabric/config_983.mk`` named
 38 clusters, counted on a top laid over an earlier build of the grade's
 tile, and over the final tile the placement makes 39::
@@ -606,3 +608,52 @@ of hold inside a tile. No window, clock cell or tile is a hot spot (the
 worst tile at the top 6.16 mV against 7.00 mV). CI on a clean clone of
 commit 4f27ee6 with an empty ``HOME``, beside the loop and a layout run:
 40 passed, 0 failed in 1,657 s.
+
+Release 1.6, test-mode buffers, clean clone
+-------------------------------------------
+
+The grade's top now places a buffer at each tile's ``test_mode`` pin
+(``runs/fabric-983.rst``, "Test-mode buffers, release 1.6"), and
+``signoff/pending`` is empty. A clean clone of commit be31278 stood
+beside the project's folder, so each run judged ``lock``, with an empty
+``build/`` linked to a folder under ``/var/cache``. ``make signoff`` ran
+from the sources in 8,010 s with exit status 0::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    own: pass  scan-shift-tile, scan-shift-fabric, four-state, flat-timing, check-targets, ir-maps, ir-budget, hot-spots
+    SIGNOFF PASS fabric-eco1: 31 passed; not applicable: antenna, rebuilt, record
+    own: pass  the same checks on the ECO's top; test-eco1 pass
+    SIGNOFF PASS tile-983: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fabric-983: 31 passed; not applicable: antenna, rebuilt, record
+    own: pass  the same checks at 983.04 MHz, check-floorplan-tile, check-spares-tile and check-spares-fabric
+    SIGNOFF PASS fabric-983-eco2: 31 passed; not applicable: antenna, rebuilt, record
+    own: pass  the same checks on ECO 2's top, check-spares-fabric among them
+    own: pass  test-check-spares-983, test-check-spares-fabric-983, test-eco2-guard, test-eco2-checks, test-slot-clock
+
+``--record`` rewrote the rows of ``fabric-983`` and ``fabric-983-eco2`` in
+``runs/signoff.csv``; those of the tile, the released top, ECO 1's top
+and the grade's tile did not change. The grade's tile and top, and ECO 2's
+top, read:
+
+=======================================  ============  ============  ===============
+Figure                                   tile-983      fabric-983    fabric-983-eco2
+=======================================  ============  ============  ===============
+setup, worst, SS                         +33.4 ps      +41.9 ps      +41.9 ps
+hold, worst, FF                          +4.9 ps       +16.1 ps      +16.1 ps
+cell area                                3,474.4 um2   1,383.8 um2   1,383.8 um2
+virus power, TT                          9.00 mW       78.38 mW      78.38 mW
+leakage, TT                              0.051 mW      0.023 mW      0.023 mW
+drop, VDD / VSS                          0.289 /       0.448 /       0.448 /
+                                         0.230%        0.466%        0.466%
+slew at a tile's test_mode pin, SS                     105.8 ps      105.8 ps
+worst swap acknowledge                   21.63         21.63         21.63 cycles
+=======================================  ============  ============  ===============
+
+The slew limit at the tiles' ``test_mode`` pins is 202.1 ps at SS. Flat
+timing of the grade's top and of ECO 2's top reads +19.9 ps of setup and
++5.4 ps of hold inside a tile. No window, clock cell or tile is a hot spot
+(the worst tile at the top 6.16 mV against 7.00 mV). CI on another clean
+clone of be31278 with an empty ``HOME``, beside the loop: 40 passed,
+0 failed in 1,970 s. ``make release`` and ``make handoff`` were not run
+on these layouts.

@@ -22,37 +22,37 @@ fabric-983,bench_clamp_cycles_shortest,3
 fabric-983,bench_cycles_per_frame,1
 fabric-983,bench_swap_ack_cycles,19.66
 fabric-983,bench_virus_start_ns,373.615
-fabric-983,cell_area_um2,1372.02
+fabric-983,cell_area_um2,1383.79
 fabric-983,core_area_um2,68229
 fabric-983,die_area_um2,68229
 fabric-983,excepted_endpoints,756
 fabric-983,exceptions,33
-fabric-983,hold_slack_ns,0.016324
+fabric-983,hold_slack_ns,0.016075
 fabric-983,max_delays_ns,2.0255
 fabric-983,period_ns,1.01725
-fabric-983,power_mw,78.3771
-fabric-983,setup_slack_ns,0.040362
+fabric-983,power_mw,78.3763
+fabric-983,setup_slack_ns,0.041914
 fabric-983,synth_cells,4224
 fabric-983,timed_endpoints,6838
-fabric-983,wire_length_um,150298
+fabric-983,wire_length_um,150382
 fabric-983-eco2,bench_clamp_cycles_longest,3
 fabric-983-eco2,bench_clamp_cycles_shortest,3
 fabric-983-eco2,bench_cycles_per_frame,1
 fabric-983-eco2,bench_swap_ack_cycles,19.66
 fabric-983-eco2,bench_virus_start_ns,373.615
-fabric-983-eco2,cell_area_um2,1372.02
+fabric-983-eco2,cell_area_um2,1383.79
 fabric-983-eco2,core_area_um2,68229
 fabric-983-eco2,die_area_um2,68229
 fabric-983-eco2,excepted_endpoints,756
 fabric-983-eco2,exceptions,33
-fabric-983-eco2,hold_slack_ns,0.016323
+fabric-983-eco2,hold_slack_ns,0.016075
 fabric-983-eco2,max_delays_ns,2.0255
 fabric-983-eco2,period_ns,1.01725
-fabric-983-eco2,power_mw,78.3772
-fabric-983-eco2,setup_slack_ns,0.040353
+fabric-983-eco2,power_mw,78.3765
+fabric-983-eco2,setup_slack_ns,0.041914
 fabric-983-eco2,synth_cells,4491
 fabric-983-eco2,timed_endpoints,6838
-fabric-983-eco2,wire_length_um,150372
+fabric-983-eco2,wire_length_um,150456
 fabric-eco1,bench_clamp_cycles_longest,3
 fabric-eco1,bench_clamp_cycles_shortest,3
 fabric-eco1,bench_cycles_per_frame,1
