@@ -26,42 +26,35 @@ The main branch now builds the 983.04 MHz grade again with spare cells at
 both levels, and ECO 2 (`STATUS[2]` reads `FIRST_DROP[31]`) as a metal-only
 change wired from the top's spare cells (`fabric-983-eco2`). Release 1.5's
 grade layouts, which have no spares, are built from commit b9ee4ee. Release
-1.4 is unchanged. Release 1.6 is not reached: in a clean clone of commit
-61194ac beside the project's folder, where sign-off judges the locked
-files, `make signoff` gave (`runs/signoff-runs.rst`):
+1.4 is unchanged. In a clean clone of commit be31278 beside the project's
+folder, where sign-off judges the locked files, `make signoff` ran from the
+sources in 8,010 s with exit status 0 (`runs/signoff-runs.rst`, "Release
+1.6, test-mode buffers, clean clone"):
 
     SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS fabric: 30 passed; not applicable: frozen, antenna, rebuilt, record
     SIGNOFF PASS fabric-eco1: 31 passed; not applicable: antenna, rebuilt, record
     SIGNOFF PASS tile-983: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL fabric-983 (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, record
-    SIGNOFF FAIL fabric-983-eco2 (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, record
-    own: pass  every check on the released top and ECO 1's top, and on the grade's tile, top and ECO 2's top but check-spares-fabric
+    SIGNOFF PASS fabric-983: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS fabric-983-eco2: 31 passed; not applicable: antenna, rebuilt, record
+    own: pass  every check on the released top and ECO 1's top, and on the grade's tile, top and ECO 2's top
     own: pass  test-check-spares-983, test-check-spares-fabric-983, test-eco2-guard, test-eco2-checks, test-slot-clock
+
+`signoff/pending` is empty. The grade's top places a buffer beside each
+tile's `test_mode` pin (`flow/fabric/test_mode_buffers.tcl`), which drives
+that pin alone and which timing repair keeps; the worst slew there is
+105.8 ps against the tile views' 202.1 ps at SS (`runs/fabric-983.rst`,
+"Test-mode buffers, release 1.6"). The grade's top reads +41.9 ps of
+setup and +16.1 ps of hold, and ECO 2's top the same. CI on another clean
+clone of be31278 with an empty HOME: 40 passed, 0 failed in 1,970 s.
+Release 1.6 is not released.
 
 What is open for release 1.6:
 
-- `fabric-983` fails sign-off's slew limit on the tiles' `test_mode` pins
-  (261 ps against 202 ps at SS, `u_tile_0` and `u_tile_6`), and
-  `signoff/pending` lists it for both grade tops with its figures. The
-  constraints hold `test_mode` at 0 by case analysis, so the flow's repair
-  leaves that net's slew alone, which sign-off checks all the same; the
-  top laid out over release 1.5's tile did not reach the limit. ECO 2's
-  top, which keeps every cell of it, inherits it. Each tile's `test_mode`
-  pin loads its net with 31 fF. A trial that lifted the case analysis for
-  a `repair_design` ahead of global route left 255 ps and 226 ps, since
-  the flow's timer still found no violation there; the fix to try next
-  is a buffer placed at each tile's `test_mode` pin
-- the top's spare-cell plan named 38 clusters, taken from a top laid out
-  over an earlier build of the grade's tile; over the final tile the
-  placement makes 39, and commit b0858e2 sets the plan to 39
-  (`check-spares-fabric` passes on that top)
-- ECO 2 itself met its goals: one spare AO21 12.3 um from the read data
-  register, 5 nets rerouted, 0 cells added, removed, resized or moved,
-  `frozen` with V4 and above held passing, and every other check of
-  `fabric-983-eco2` passing (`runs/eco2.rst`); its verdict fails only on
-  the slew that it inherits
 - `make release` and `make handoff` were not run on these layouts
+- the test-mode buffers' slew reads 105.8 ps in the whole sign-off run
+  and 97.5 ps in a run of 17 checks with `--only` on the same layout;
+  the cause of that difference was not looked into
 - the leakage of release 1.5's grade was not recorded, so the spares'
   leakage cost is given on this release's layouts only
 - no bench case samples a first register request on the 19th `cfg_clk`
@@ -85,7 +78,12 @@ identifiers"). The plan and the protocol models say that the
 configuration side's acknowledge and fabric reset synchronisers have no
 reset.
 
-What is closed toward it: the grade's tile with eight spare clusters,
+What is closed toward it: the slew at the tiles' `test_mode` pins in the
+grade's top and ECO 2's top; ECO 2 itself, with one spare AO21 12.3 um
+from the read data register, 5 nets rerouted, 0 cells added, removed,
+resized or moved, and `frozen` with V4 and above held (`runs/eco2.rst`);
+the top's spare-cell plan of 39 clusters, which `check-spares-fabric`
+passes; the grade's tile with eight spare clusters,
 57.91% of its core (the release's 58% ceiling again), +33.4 ps setup and
 +4.9 ps hold in sign-off, the cause of the denser grid's area cost
 (`runs/tile-983-grid.rst`), the routed recovery's landing point
