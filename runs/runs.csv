@@ -40,3 +40,5 @@ r15-fabric-983,fabric,80,release 1.5: 983.04 MHz grade over eight tile-983; clea
 s9-tile-983,tile,80,spare cells; 2.5 um M5 grid; placement without swelling; clean-clone make signoff PASS,33.4 (sign-off; both clocks),0,see fabric_clk,4.9 (sign-off),GR within free tracks,0,6390 die; 57.91% routed; SLVT 7.1%,61194ac,tile-983.rst
 s9-fabric-983,fabric,80,spare cells (39 clusters); clean-clone make signoff FAIL on electrical (test_mode slew),40.4 (sign-off; both clocks),0,see fabric_clk,16.3 (sign-off),none,0,68229 die; SLVT 3.9%,61194ac,signoff-runs.rst
 s9-fabric-983-eco2,fabric,80,ECO 2 metal only on spares; 5 nets rerouted; frozen pass; sign-off FAIL on electrical (inherited),40.4 (sign-off; both clocks),0,see fabric_clk,16.3 (sign-off),route alone clean,0,68229 die; 0 cells changed,61194ac,eco2.rst
+s12-fabric-983,fabric,80,test-mode buffer at each tile pin; clean-clone make signoff PASS; test_mode slew 105.8 ps of 202.1,41.9 (sign-off; both clocks),0,see fabric_clk,16.1 (sign-off),none,0,68229 die; 1383.8 um2 cells; SLVT not recounted,be31278,fabric-983.rst
+s12-fabric-983-eco2,fabric,80,ECO 2 metal only on spares over the buffered top; 5 nets rerouted; clean-clone make signoff PASS,41.9 (sign-off; both clocks),0,see fabric_clk,16.1 (sign-off),route alone clean,0,68229 die; 0 cells changed,be31278,eco2.rst
